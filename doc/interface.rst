@@ -1,0 +1,228 @@
+Sailor-FDE interface
+====================
+
+This is what is seen at the ports and registers of ``sailor_fde``. Every
+port belongs to exactly one clock. The algorithm that gives the record
+contents is in the specification (Sailor-FDE specification).
+
+Ports
+-----
+
+.. table:: Ports
+
+   ========================  ===  =====  =========  ==============================================
+   port                      dir  width  clock      function
+   ========================  ===  =====  =========  ==============================================
+   ``clk_core``              in   1                 core clock, 1.44 GHz
+   ``clk_fab``               in   1                 fabric clock, 800 MHz, asynchronous to the core
+   ``rst_core_n``            in   1                 core reset, active low, asynchronous input
+   ``rst_fab_n``             in   1                 fabric reset, active low, asynchronous input
+   ``pix_tdata``             in   64     clk_core   eight pixels, pixel 0 in bits 7:0
+   ``pix_tvalid``            in   1      clk_core
+   ``pix_tuser``             in   1      clk_core   start of frame, on the first beat of a frame
+   ``pix_tlast``             in   1      clk_core   last beat of a line
+   ``pix_tready``            out  1      clk_core
+   ``desc_tdata``            out  128    clk_core   record beat
+   ``desc_tvalid``           out  1      clk_core
+   ``desc_tlast``            out  1      clk_core   fifth beat of a record
+   ``desc_tready``           in   1      clk_core
+   ``ahb_hsel``              in   1      clk_fab
+   ``ahb_haddr``             in   14     clk_fab    byte address
+   ``ahb_htrans``            in   2      clk_fab
+   ``ahb_hwrite``            in   1      clk_fab
+   ``ahb_hsize``             in   3      clk_fab    2 (word) only
+   ``ahb_hwdata``            in   32     clk_fab
+   ``ahb_hready``            in   1      clk_fab
+   ``ahb_hreadyout``         out  1      clk_fab
+   ``ahb_hresp``             out  1      clk_fab    1 for ERROR
+   ``ahb_hrdata``            out  32     clk_fab
+   ``link_in_data``          in   288    clk_fab    display link flits, north edge
+   ``link_out_data``         out  288    clk_fab    the same flits two cycles later, south edge
+   ``link_credit_in``        in   4      clk_fab    credit returns, south edge
+   ``link_credit_out``       out  4      clk_fab    the same credits two cycles later, north edge
+   ``scan_en``               in   1      both       scan shift enable, 0 in functional mode
+   ``scan_in``               in   32     both       chain inputs
+   ``scan_out``              out  32     both       chain outputs, 0 while ``scan_en`` is 0
+   ========================  ===  =====  =========  ==============================================
+
+Pixel input
+-----------
+
+A beat is taken in a cycle with ``pix_tvalid`` and ``pix_tready`` both 1. A
+frame is opened by a beat with ``pix_tuser`` = 1 while CTRL.EN is 1 and the
+pattern copy has finished. WIDTH, HEIGHT and THRESH are latched when a frame
+opens, so writes to them take effect at the next frame. A line is
+ceil(WIDTH / 8) beats, the last one with ``pix_tlast``, and a frame is HEIGHT
+lines.
+
+``pix_tready`` is 0 while the core is in reset, during the pattern copy, while
+the writer stalls on write release, and while a malformed frame is repaired.
+Otherwise it is 1, also when beats are discarded.
+
+.. table:: Malformed input
+
+   =============================================  ===========================================================  ============
+   case                                           outcome                                                      flag
+   =============================================  ===========================================================  ============
+   ``pix_tlast`` before the line's last beat      the rest of the line is padded with pixels of value 0        SHORT_LINE
+   no ``pix_tlast`` on the line's last beat       beats up to and including the next ``pix_tlast`` discarded   LONG_LINE
+   ``pix_tuser`` inside an open frame             the open frame is padded with rows of 0 to HEIGHT, then the  SHORT_FRAME
+                                                  beat is taken as the start of a new frame
+   a beat with no frame open, ``pix_tuser`` = 0   discarded                                                    STRAY
+   a beat with ``pix_tuser`` = 1, CTRL.EN = 0     discarded, no frame opens                                    STRAY
+   =============================================  ===========================================================  ============
+
+Padding runs inside the block at one pixel a cycle with ``pix_tready`` at 0,
+also when CTRL.EN has been cleared, so that every opened frame ends with its
+end-of-frame record. A ``pix_tuser`` beat that is also ``pix_tlast`` of a
+line is taken as a one-beat line. After a core reset no frame is open, and the
+camera's remaining beats of the interrupted frame are discarded as stray.
+
+Descriptor output
+-----------------
+
+A beat is taken in a cycle with ``desc_tvalid`` and ``desc_tready`` both 1.
+``desc_tdata`` and ``desc_tlast`` hold while ``desc_tvalid`` is 1 and
+``desc_tready`` is 0. ``desc_tready`` feeds only a skid register, so it may
+change in any cycle. Every record is exactly five beats.
+
+Order. Keypoint records of one octave leave in raster order of their
+positions (y, then x). The order between records of different octaves of
+one frame is free. All keypoint records of frame n leave before its
+end-of-frame record, which leaves before any record of frame n + 1.
+
+Control port
+------------
+
+The slave accepts a transfer in the address phase when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are 1. It holds ``ahb_hreadyout`` low
+while it waits and ends every transfer with OKAY, or with the two-cycle ERROR
+response (``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, then with
+``ahb_hreadyout`` = 1). Read data is valid in the cycle in which
+``ahb_hreadyout`` rises with OKAY. A transfer with ``ahb_hsize`` other than 2
+or an address that is not word aligned or not in the map ends with ERROR and
+changes nothing.
+
+.. table:: Registers (byte addresses)
+
+   ===============  ======  ======  ===========================================================================
+   address          name    access  contents
+   ===============  ======  ======  ===========================================================================
+   0x0000           ID      R       0x53464430, answered in the fabric domain
+   0x0004           CTRL    RW      bit 0 EN
+   0x0008           STATUS  R, W1C  bit 0 IDLE, bit 1 FRAME (a frame is open), bit 2 COPY (pattern copy
+                                    running), bits 8 to 11 SHORT_LINE, LONG_LINE, SHORT_FRAME, STRAY
+                                    (sticky, cleared by writing 1)
+   0x000C           WIDTH   RW      bits 10:0, 32 to 1024, reset 256
+   0x0010           HEIGHT  RW      bits 11:0, 32 to 4095, reset 192
+   0x0014           THRESH  RW      byte k is the threshold of octave k, reset 0x14141414
+   0x0018           FRAMES  R       bits 15:0, frames opened since the core reset
+   0x001C           COUNT   R       keypoint records of the last finished frame
+   0x1000 - 0x17FF  TABLE0  RW      table 0, word w at 0x1000 + 8 w (low half) and + 4 (high half)
+   0x1800 - 0x1FFF  TABLE1  RW      table 1, the same layout
+   0x2000 - 0x27FF  TABLE2  RW      table 2, the same layout
+   ===============  ======  ======  ===========================================================================
+
+A WIDTH or HEIGHT write outside its range is clamped to the range. A table
+word is written as two halves. The low half is held in the core domain, and
+the write of the high half commits the whole word to the SRAM. A read of
+either half reads the SRAM. A table access while CTRL.EN is 1, while
+STATUS.IDLE is 0 or while the pattern copy runs ends with ERROR and changes
+nothing.
+
+STATUS.IDLE is 1 when no frame is open in the input, the octave builder or
+the detectors, the queue, the lanes and the output FIFO are empty, and the
+end-of-frame record of the last frame has been accepted at the output. IDLE
+is therefore 0 from the start of a frame until its end-of-frame record has
+left, even while no keypoint exists yet, and tables can't be rewritten under
+a live frame.
+
+Clearing CTRL.EN lets the open frame finish, its end-of-frame record
+included, and the engine then takes no new start of frame. Setting CTRL.EN
+starts the pattern copy.
+
+Crossing into the core
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register except ID lives in the core domain. The slave answers a
+transfer to one of them through a four-phase request and acknowledge
+handshake. It registers the address, the direction and the write data into a
+bundle, raises the request, and keeps ``ahb_hreadyout`` low until the
+acknowledge returns, about eight fabric cycles. The core samples the bundle
+only after its synchronized request has risen, and holds its response until
+the request has fallen. One transfer at a time crosses, so two core-register
+accesses never meet.
+
+The fabric learns that the core is in reset from a flag set by the last stage
+of the core's reset tree and synchronized into ``clk_fab``, never from the
+reset pin (DR7). While that flag is set, a core-register transfer ends with
+ERROR without a request. If the flag sets while a transfer waits, the
+transfer ends with ERROR. After the core leaves reset it ignores a request
+that is still high until the request has fallen.
+
+The bundle register is loaded only when no request is under way, and its
+clock gate has no reset term, so a fabric reset in the middle of a crossing
+cannot change the address or data that the core is about to use. After a
+fabric reset the slave raises no new request until the acknowledge of the
+old one has fallen.
+
+Resets at the ports
+-------------------
+
+.. table:: Port behaviour in and after reset
+
+   ==============  ===========================================================================================
+   reset           seen at the ports
+   ==============  ===========================================================================================
+   ``rst_core_n``  ``pix_tready`` is 0 while the core's internal reset is asserted, from at most 5 ``clk_core``
+                   edges after the pin falls until at least 5 edges after it rises. A record whose first beat
+                   has been offered is completed unchanged, then
+                   ``desc_tvalid`` is 0 until the reset ends. A record not yet started is dropped. The fabric
+                   ends core-register transfers with ERROR from at most 4 fabric cycles after the pin falls
+                   until at most 4 fabric cycles after the core has left reset. ID still reads. A table word
+                   whose low half only was written is lost. CTRL.EN reads 0 after the reset.
+   ``rst_fab_n``   Every transfer whose address phase is sampled while the pin is low, or in the first 5
+                   fabric cycles after it rises, ends with ERROR. The link keeps passing flits and credits,
+                   two cycles from input to output, in every cycle.
+   both            As each alone. In addition the output stage is cleared at once, even in mid-record, and
+                   the block leaves reset with ``desc_tvalid`` at 0 whatever its power-up state.
+   ==============  ===========================================================================================
+
+The minimum lengths are 16 ``clk_core`` and 8 ``clk_fab`` cycles for
+``rst_core_n`` and 8 ``clk_fab`` cycles for ``rst_fab_n``, derived in the
+specification. A transfer that starts in the first cycle after the
+corresponding window above ends is served normally.
+
+Display link
+------------
+
+``link_out_data`` at fabric edge n + 2 equals ``link_in_data`` sampled at
+edge n, and ``link_credit_out`` likewise follows ``link_credit_in``. The
+stages have no reset and no enable, so the link passes data through either
+reset and in both modes.
+
+Where requests meet
+-------------------
+
+.. table:: Shared resources
+
+   ===================================  ====================================================================
+   resource                             outcome
+   ===================================  ====================================================================
+   a line-buffer SRAM                   the writer first, then the octave builder, the detector and the
+                                        patch loaders, with one slot in four for the loaders. Only
+                                        throughput is visible at the ports.
+   a lane's patch bank                  the lowest-numbered request slot is granted. Only throughput is
+                                        visible.
+   the pattern table, lane against      a control-port access is refused with ERROR unless CTRL.EN is 0,
+   control port                         STATUS.IDLE is 1 and no copy runs, so the two never meet.
+   a keypoint ring                      a full ring stalls its detector and, through write release,
+                                        ``pix_tready``. No keypoint is dropped.
+   the output stream                    records leave in dispatch order, which keeps the order rules above.
+   the core-register crossing           one transfer at a time, the next waits for HREADYOUT.
+   a core reset against a record        the record whose first beat is offered completes, the rest are
+                                        dropped.
+   a fabric reset against a crossing    the transfer ends with ERROR and the core completes or ignores its
+                                        half of the handshake. Core registers change only through a request
+                                        whose bundle was complete.
+   ===================================  ====================================================================
