@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row is a fault that was shown with a failing case, the
+change that the specification carries for it, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` value. Rows DR15 to
+DR20 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Keypoint (47, 100) is queued only after suppression has seen column
+       48, but a writer released by the detector's current centre already
+       overwrites row 84 word 1, so the patch's top row is corrupted.
+     - high
+     - The detector protects the point of its oldest centre that suppression
+       has not decided.
+     - ``stalls`` (full input rate with the rings filling), every record
+       checked against the model
+   * - DR2
+     - After the row counter wraps, the writer's row reads as 2^N - 1 against
+       the detector's 0, the release test fails for good and ``pix_tready``
+       stays 0.
+     - high
+     - Rows are compared by their difference modulo 256, read as signed.
+     - ``workload`` and ``random``, whose frames wrap the eight-bit counter
+       in every octave
+   * - DR3
+     - A lane's unit clock gate is closed by its idle enable from the first
+       reset edge, so its control flops see no edge during the synchronous
+       reset and wake unknown.
+     - high
+     - Every clock gate of a reset register has the reset in its enable.
+     - four-state simulation after reset, ``both_resets`` from a random start
+       state
+   * - DR4
+     - The line-buffer pin channels are about 6.5 um wide, rows under 14 um
+       beside a macro get no taps, so cells there break the 30 um tap rule.
+     - high
+     - The floorplan places a tap in every channel row with a 1 um pin-side
+       halo. Channels hold only hold cells and buffers, and the SRAM port
+       registers sit between the rows.
+     - ``signoff run --early`` on the placed database, floorplan check script
+   * - DR5
+     - A fabric reset during a waiting core-register read ends the data phase
+       with OKAY and reset data, and an access in the first cycle after
+       ``rst_fab_n`` rises is lost with OKAY.
+     - high
+     - The slave answers ERROR while its synchronized reset is asserted and
+       for 5 fabric cycles after the pin rises.
+     - ``fab_reset``, ``min_reset``
+   * - DR6
+     - The fabric reset clears both link stages, so flits and credits of the
+       display engine are lost.
+     - high
+     - The link stages have no reset.
+     - ``fab_reset`` (every flit and credit checked two cycles later)
+   * - DR7
+     - The fabric learns of the core release from the pin, raises a request
+       before the core tree has released, the core ignores it and the bus
+       stalls.
+     - high
+     - The fabric sees a flag set from the last stage of the core reset tree.
+     - ``min_reset`` (an access waiting across a core reset at several
+       phases)
+   * - DR8
+     - A0 closed at 5 ps hold uncertainty and 150 ps slew leaves thousands of
+       endpoints near zero hold slack, so B0 must touch more than 4% of
+       instances with the clock tree frozen.
+     - high
+     - The A0 flow repairs slew to 110 ps and hold against 10 ps, and sets the
+       early macro clocks for 10 ps.
+     - runs/ records of A0 hold-cell area and of the B0 touched instances
+   * - DR9
+     - Clearing CTRL.EN while the tables are reloaded mixes old and new
+       offsets, because a table write and a lane read meet on one SRAM.
+     - medium
+     - Table accesses are accepted only while CTRL.EN is 0 and STATUS.IDLE is
+       1, else ERROR.
+     - ``control``
+   * - DR10
+     - A core reset while the third beat of a record waits drops
+       ``desc_tvalid`` mid-packet.
+     - medium
+     - The record in flight completes before the output takes the reset.
+     - ``core_reset``
+   * - DR11
+     - Taken over the whole workload, the figure counts the input cycles
+       before a frame's first keypoint.
+     - medium
+     - Superseded by DR19.
+     - ``workload``
+   * - DR12
+     - A field at offset (+11, 0) with an 11-pixel box reaches column 32 and
+       reads a wrong corner.
+     - medium
+     - Every box lies inside the patch at every bin, and the model rejects a
+       pattern that breaks this.
+     - ``patterns`` (the model rejects the bad pattern image)
+   * - DR13
+     - Three lanes loading octave-3 patches from one SRAM gain nothing over
+       one lane.
+     - medium
+     - A second octave-2 or octave-3 load starts only when the first is done.
+     - ``wide`` (octave-3 keypoints, lane use printed)
+   * - DR14
+     - A 1x1 box needs a reciprocal of exactly 1.0, which Q0.16 can't hold.
+     - medium
+     - The reciprocal is Q1.16 in 17 bits, and the default is rounded up, so
+       a saturated box of any size gives 255.
+     - ``patterns``, model self-test
+   * - DR15
+     - With WIDTH = 1024, nothing is queued for the first 31 rows, so IDLE
+       reads 1 in a live frame and the tables can be rewritten under it.
+     - high
+     - IDLE also needs no frame open in the input, builder or detectors and
+       the last end-of-frame record accepted.
+     - ``control`` (table write in a live frame before its first keypoint)
+   * - DR16
+     - A core reset clears the FIFO while a record is part sent, so
+       ``desc_tlast`` never comes and framing is lost.
+     - high
+     - The whole record sits in an output buffer before its first beat, and
+       the buffer, its counter and gates take the reset only after
+       ``desc_tlast``.
+     - ``core_reset``
+   * - DR17
+     - A fabric reset in the cycle a request rises lets the open bundle gate
+       load the next address while the core is about to use the bundle.
+     - high
+     - The bundle loads only with no request under way, its gate has no reset
+       term, and it is held through a fabric reset until the acknowledge
+       falls.
+     - ``fab_reset``
+   * - DR18
+     - From an unknown power-up state the deferred output reset depends on the
+       beat counter and may never act, so ``desc_tvalid`` stays unknown.
+     - high
+     - The output is cleared unconditionally while both resets are asserted,
+       and unused counter values end the record.
+     - ``both_resets``, four-state simulation
+   * - DR19
+     - Counting only cycles in which a keypoint waits lets a lane with a
+       120-cycle interval report 80.
+     - medium
+     - The figure counts every cycle between a lane's starts within a frame
+       and leaves out only the gap between frames, and the workload keeps a
+       keypoint waiting.
+     - ``workload``
+   * - DR20
+     - A frame that loses lines never completes, so no end-of-frame record
+       comes and the host waits forever.
+     - medium
+     - Short lines and frames are padded inside the block, surplus and stray
+       beats discarded, each case flagged.
+     - ``malformed``
