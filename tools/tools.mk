@@ -1,0 +1,14 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+THREADS ?= 8
+
+# synthesis
+SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
+
+synth_command = SYNTH_TOP='$(DESIGN)' SYNTH_SOURCES='$(RTL_SOURCES)' SYNTH_PARAMETERS='$(PARAMETERS)' \
+	SYNTH_RESETS='$(RESETS)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+	SYNTH_THREADS=$(THREADS) SYNTH_NETLIST='$(1)' SYNTH_REPORTS='$(2)' \
+	$(GATESYN) tools/synth.tcl
+
+# place and route
+pnr_command = FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks $(LAYPNR) -exit $(1)
