@@ -1,0 +1,115 @@
+{
+  "top": "sailor_fde",
+  "files": [
+    "rtl/ahb_regs.v",
+    "rtl/clock_gate.v",
+    "rtl/desc_lane.v",
+    "rtl/desc_out.v",
+    "rtl/fast_flags.v",
+    "rtl/fast_lane.v",
+    "rtl/fast_score.v",
+    "rtl/kp_queue.v",
+    "rtl/lane_bank_map.v",
+    "rtl/lane_compare.v",
+    "rtl/lane_control.v",
+    "rtl/lane_gather.v",
+    "rtl/lane_loader.v",
+    "rtl/lane_mean.v",
+    "rtl/lane_orient.v",
+    "rtl/lane_pack.v",
+    "rtl/lane_pattern.v",
+    "rtl/lane_table.v",
+    "rtl/line_buffer.v",
+    "rtl/link_pipe.v",
+    "rtl/octave_builder.v",
+    "rtl/pattern_table.v",
+    "rtl/pix_in.v",
+    "rtl/reset_sync.v",
+    "rtl/sailor_fde.v",
+    "rtl/sram_1r1w_128x64.v",
+    "rtl/sram_1r1w_64x64.v",
+    "rtl/sram_sp_256x128.v",
+    "rtl/sram_sp_256x64.v",
+    "rtl/sync_2ff.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.6944,
+      "target_ns": 0.6944
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sailor_fde_tb",
+    "files": [
+      "model/sailor_model_pkg.sv",
+      "tb/sailor_tb_pkg.sv",
+      "sim/ICGx1_ASAP7_75t_L.v",
+      "sim/fakeram_256x128.v",
+      "sim/fakeram_256x64.v",
+      "sim/fakeregfile_128x64.v",
+      "sim/fakeregfile_64x64.v",
+      "tb/tb_reset_driver.sv",
+      "tb/tb_pixel_source.sv",
+      "tb/tb_descriptor_sink.sv",
+      "tb/tb_scoreboard.sv",
+      "tb/tb_ahb_master.sv",
+      "tb/tb_link_checker.sv",
+      "tb/sailor_fde_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/pattern_default.hex",
+      "tests/cases/pattern_bad_box.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sailor_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptor_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Rosten and Drummond, Machine learning for high-speed corner detection",
+      "Alahi, Ortiz and Vandergheynst, FREAK: Fast Retina Keypoint"
+    ]
+  }
+}

@@ -1,0 +1,285 @@
+# usage: openroad -exit scripts/check_floorplan.tcl
+# env: CHECK_DEF (placed or floorplan DEF), CHECK_STAGE (floorplan, placed or stitched),
+#      CHECK_UTILIZATION (starting utilization in percent), PLATFORM_DIR
+
+set libraries_only 1
+source flow/setup.tcl
+
+read_lef $tech_lef
+foreach file [concat $cell_lef $macro_lef] {
+    read_lef $file
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stage $::env(CHECK_STAGE)
+set failures 0
+
+proc result {item ok text} {
+    global failures
+    if {$ok} {
+        puts "pass  $item: $text"
+    } else {
+        puts "FAIL  $item: $text"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set ratio [expr {$die_width / $die_height}]
+result outline [expr {abs($ratio - 1.5) <= 0.015}] \
+    [format "die %.2f x %.2f um, ratio %.3f, long side east-west" $die_width $die_height $ratio]
+
+# starting utilization
+# Scan flops count at the area of the plain flop that they replaced, so that the figure is the one
+# that sized the core from the synthesized netlist.
+set plain_twin {SDFHx1 DFFHQNx1 SDFHx2 DFFHQNx2 SDFHx3 DFFHQNx3 SDFHx4 DFFHQNx3}
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        continue
+    }
+    if {$type ne "CORE" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^(SDFHx\d)_ASAP7_75t_(\w+)$} $name -> base flavor]} {
+        incr scan_flops
+        set twin [[ord::get_db] findMaster [dict get $plain_twin $base]_ASAP7_75t_$flavor]
+        if {$twin ne "NULL"} {
+            set master $twin
+        }
+    } elseif {[regexp {^DFF} $name]} {
+        incr flops
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$stage eq "floorplan"} {
+    result utilization [expr {abs($utilization - $::env(CHECK_UTILIZATION)) <= 0.75}] \
+        [format "%.2f%% of the core (cells %.0f um2, macros %.0f um2), target %s%%" \
+        $utilization $cell_area $macro_area $::env(CHECK_UTILIZATION)]
+} else {
+    puts [format "note  utilization: %.2f%% after placement repair (cells %.0f um2, macros %.0f um2)" \
+        $utilization $cell_area $macro_area]
+}
+
+# macros
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set bad_orient {}
+set loose {}
+set no_halo {}
+set lb_misplaced {}
+set lane_misplaced {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend bad_orient "$name [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend loose "$name [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] - 0.99 * $dbu && [$row_box xMin] < [$box xMax] + 0.99 * $dbu
+            && [$row_box yMax] > [$box yMin] - 0.99 * $dbu && [$row_box yMin] < [$box yMax] + 0.99 * $dbu} {
+            lappend no_halo $name
+            break
+        }
+    }
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    if {[regexp {u_line_buffer.g_sram\[(\d+)\]} $name -> index]} {
+        set west [expr {$x1 <= $core_left + 0.55 * $core_width}]
+        set edge [expr {$index < 8 ? abs($y1 - $core_top) <= 0.5 : abs($y0 - $core_bottom) <= 0.5}]
+        if {!$west || !$edge} {
+            lappend lb_misplaced $name
+        }
+    }
+    if {[regexp {g_lane\[(\d+)\]} $name]} {
+        if {$x0 < $core_left + 2.0 * $core_width / 3.0 - 0.01} {
+            lappend lane_misplaced $name
+        }
+    }
+}
+result macro_orientation [expr {![llength $bad_orient]}] \
+    [expr {[llength $bad_orient] ? "not R0 or MY: $bad_orient" : "every macro in R0 or MY"}]
+result macro_status [expr {![llength $loose]}] \
+    [expr {[llength $loose] ? "not fixed: $loose" : "every macro fixed"}]
+result keep_outs [expr {![llength $no_halo]}] \
+    [expr {[llength $no_halo] ? "rows within 1 um of: $no_halo" : "no row within 1 um of a macro"}]
+result line_buffers [expr {![llength $lb_misplaced]}] \
+    [expr {[llength $lb_misplaced] ? "off their edge or region: $lb_misplaced" : "octave 0 on the north edge, octaves 1 to 3 on the south edge, west of the link band"}]
+result lane_banks [expr {![llength $lane_misplaced]}] \
+    [expr {[llength $lane_misplaced] ? "outside the east third: $lane_misplaced" : "in the east third"}]
+
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+result channels [expr {$soft > 0}] "$soft soft blockages over pin channels"
+
+# pins
+# Each interface has its edge and its stretch of that edge, as fractions of the edge length.
+set pin_rules {
+    {^pix_}                 west  0.0   1.0
+    {^desc_}                east  0.0   1.0
+    {^ahb_}                 south 0.667 1.0
+    {^link_in_data}         north 0.333 0.667
+    {^link_credit_out}      north 0.333 0.667
+    {^link_out_data}        south 0.333 0.667
+    {^link_credit_in}       south 0.333 0.667
+    {^scan_}                south 0.0   0.333
+    {^(clk|rst)_}           south 0.333 0.667
+}
+set misplaced {}
+set unmatched {}
+set high_layer {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set rule {}
+    foreach {pattern edge from to} $pin_rules {
+        if {[regexp $pattern $name]} {
+            set rule [list $edge $from $to]
+            break
+        }
+    }
+    if {![llength $rule]} {
+        lappend unmatched $name
+        continue
+    }
+    lassign $rule edge from to
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[scan $layer M%d level] == 1 && $level > 7} {
+                lappend high_layer "$name $layer"
+            }
+            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+            switch $edge {
+                north { set on [expr {$y >= $die_height - 1.0}]; set along [expr {$x / $die_width}] }
+                south { set on [expr {$y <= 1.0}]; set along [expr {$x / $die_width}] }
+                west { set on [expr {$x <= 1.0}]; set along [expr {$y / $die_height}] }
+                east { set on [expr {$x >= $die_width - 1.0}]; set along [expr {$y / $die_height}] }
+            }
+            if {!$on || $along < $from || $along > $to} {
+                lappend misplaced "$name ($edge [format %.3f $along])"
+            }
+        }
+    }
+}
+result pin_sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
+    [expr {[llength $misplaced] || [llength $unmatched] ? "misplaced: [lrange $misplaced 0 9] unmatched: $unmatched" : "every port on its edge and in its stretch"}]
+
+# routing layers
+set settings [open flow/setup.tcl]
+set text [read $settings]
+close $settings
+set top_layers [regexp -all -inline {set_routing_layers -signal M\d+-M(\d+)} $text]
+set layer_ok [expr {[llength $top_layers] > 0}]
+foreach {match level} $top_layers {
+    if {$level != 7} {
+        set layer_ok 0
+    }
+}
+set wires_high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getGeometry] {
+        if {[scan [[$shape getTechLayer] getName] M%d level] == 1 && $level > 7} {
+            incr wires_high
+        }
+    }
+}
+result routing_layers [expr {$layer_ok && !$wires_high && ![llength $high_layer]}] \
+    "flow settings top signal layer M7: [expr {$layer_ok ? "yes" : "no"}], signal wires above M7: $wires_high, pins above M7: [llength $high_layer]"
+
+# scan
+result scan_flops [expr {$flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $flops plain flops left"
+if {$stage eq "stitched"} {
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+            set net [$bterm getNet]
+            set length 0
+            set seen {}
+            while {$net ne "NULL"} {
+                set next "NULL"
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getName] eq "SI" && [$inst getName] ni $seen} {
+                        lappend seen [$inst getName]
+                        incr length
+                        foreach out [$inst getITerms] {
+                            if {[[$out getMTerm] getName] eq "QN"} {
+                                set next [$out getNet]
+                            }
+                        }
+                    }
+                }
+                set net $next
+            }
+            lappend chains $chain $length
+        }
+    }
+    set long {}
+    set empty {}
+    foreach {chain length} $chains {
+        if {$length > 800} {
+            lappend long "$chain ($length)"
+        }
+        if {$length == 0} {
+            lappend empty $chain
+        }
+    }
+    result chains [expr {[llength $chains] == 64 && ![llength $long] && ![llength $empty]}] \
+        "[expr {[llength $chains] / 2}] chains, over 800 flops: $long, empty: $empty"
+} else {
+    puts "note  chains: not judged at the $stage stage, because the chains are stitched after global placement"
+}
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL: $failures items"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
