@@ -1,5 +1,5 @@
 DESIGN := sailor_fde
-LANES ?= 3
+LANES ?= 1
 PARAMETERS = LANES=$(LANES)
 RESETS = rst_core_n rst_fab_n
 
@@ -88,3 +88,5 @@ $(SUMMARY): $(REPORT_DIR)/inputs.sha256 $(PLACED_DB)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(REPORT_DIR)
+
+include ci.mk

@@ -49,15 +49,18 @@ Pixel input
 -----------
 
 A beat is taken in a cycle with ``pix_tvalid`` and ``pix_tready`` both 1. A
-frame is opened by a beat with ``pix_tuser`` = 1 while CTRL.EN is 1 and the
-pattern copy has finished. WIDTH, HEIGHT and THRESH are latched when a frame
-opens, so writes to them take effect at the next frame. A line is
+frame is opened by a beat with ``pix_tuser`` = 1 that is accepted while
+CTRL.EN is 1 and the pattern copy has finished. WIDTH, HEIGHT and THRESH are
+latched when that beat is accepted, so writes to them take effect at the next
+frame. A line is
 ceil(WIDTH / 8) beats, the last one with ``pix_tlast``, and a frame is HEIGHT
 lines.
 
 ``pix_tready`` is 0 while the core is in reset, during the pattern copy, while
-the writer stalls on write release, and while a malformed frame is repaired.
-Otherwise it is 1, also when beats are discarded.
+the writer stalls on write release, while a malformed frame is repaired, while
+four beats are held (beats that come faster than one every eight cycles fill
+the input queue), and while a start of frame waits because two frames are
+already in flight. Otherwise it is 1, also when beats are discarded.
 
 .. table:: Malformed input
 
@@ -66,8 +69,8 @@ Otherwise it is 1, also when beats are discarded.
    =============================================  ===========================================================  ============
    ``pix_tlast`` before the line's last beat      the rest of the line is padded with pixels of value 0        SHORT_LINE
    no ``pix_tlast`` on the line's last beat       beats up to and including the next ``pix_tlast`` discarded   LONG_LINE
-   ``pix_tuser`` inside an open frame             the open frame is padded with rows of 0 to HEIGHT, then the  SHORT_FRAME
-                                                  beat is taken as the start of a new frame
+   ``pix_tuser`` inside an open frame             the rest of the line and the remaining rows are padded with  SHORT_FRAME
+                                                  0, then the beat is taken as the start of a new frame
    a beat with no frame open, ``pix_tuser`` = 0   discarded                                                    STRAY
    a beat with ``pix_tuser`` = 1, CTRL.EN = 0     discarded, no frame opens                                    STRAY
    =============================================  ===========================================================  ============

@@ -168,18 +168,18 @@ this rule, and the bench loads that image.
 
 .. table:: Default rings
 
-   =====  =============  ============
-   ring   radius R (px)  half size h
-   =====  =============  ============
-   0      11             4
-   1      8.5            3
-   2      6.5            3
-   3      5              2
-   4      3.5            2
-   5      2.5            1
-   6      1.5            1
-   centre 0              1
-   =====  =============  ============
+   ======  =============  ============
+   ring    radius R (px)  half size h
+   ======  =============  ============
+   0       11             4
+   1       8.5            3
+   2       6.5            3
+   3       5              2
+   4       3.5            2
+   5       2.5            1
+   6       1.5            1
+   centre  0              1
+   ======  =============  ============
 
 The default reciprocal is r(f) = ceil(65536 / s(f)^2). A 1x1 box therefore
 has r = 65536, exactly 1.0, and a saturated box of any size gives a mean of
@@ -206,7 +206,7 @@ This is the FREAK orientation (FREAK: Fast Retina Keypoint, section 4.4)
 without the division by the pair distance. Both sums fit in 20 signed bits.
 
 The angle atan2(gy, gx) is rounded to one of 64 bins by integer comparisons
-only. Let a = |gx| and c = |gy|. If c <= a, then (p, q) = (a, c) and the
+only. Let a = abs(gx) and c = abs(gy). If c <= a, then (p, q) = (a, c) and the
 octant is not swapped, else (p, q) = (c, a) and it is swapped. With the
 thresholds
 
@@ -314,8 +314,9 @@ the buffer gives a protected point per octave:
   octave that it still holds;
 * each lane, the point (y - 16, x - 16) of its patch load in progress.
 
-The writer of octave k may overwrite word w of row r only when (r, 16 w + 15)
-comes before every protected point of octave k in raster order. Otherwise it
+A write of word w of row r replaces row r - 32 in the same SRAM location. It
+may proceed only when (r - 32, 16 w + 15) comes before every protected point of
+octave k in raster order. Otherwise it
 stalls, and the stall travels back through the octave builder to
 ``pix_tready``. Every keypoint that holds the writer has its rows in the
 buffer, so a lane can always serve it and the stall ends. This is the only
@@ -511,6 +512,516 @@ stage. Flops are swapped to scan flops after the floorplan and stitched by
 location after global placement. ``scan_out`` is gated with ``scan_en``, so
 it is constant in the functional mode, and it is tied low in the RTL until
 the chains are stitched.
+
+Unit pipelines
+--------------
+
+This section gives each unit's pipeline and the rules that its RTL fixes
+within the algorithm and maps above.
+
+Pixel input
+~~~~~~~~~~~
+
+Every beat is taken into a register beside the pins together with its start-of-frame and
+end-of-line bits, the state of CTRL.EN and of the pattern copy, and the current WIDTH, HEIGHT and
+THRESH. A frame therefore takes the configuration that was current when its first beat was
+accepted, however long that beat then waits. Beats pass through a queue of four. ``pix_tready``
+is a register. It is 1 when the core is out of reset, no pattern copy runs, no repair is in
+progress, at most three beats are held or arriving, and at most two starts of frame wait for
+processing.
+
+The beat processor hands one beat, received or padding, to the packer at most every eight cycles,
+which is one pixel a cycle. Discarded beats are dropped at one a cycle, so ``pix_tready`` stays 1
+while stray or surplus beats arrive. Two beats form a 16-pixel word of octave 0. Pixels of the last
+beat past WIDTH are set to 0, and a line of an odd number of beats ends on a word whose upper half
+is 0.
+
+At most two frames are in flight, counted from the opening of a frame to the hand-over of its
+end-of-frame token. A third start of frame waits in the queue until the token of the older frame
+has been handed over. This bounds every per-frame store behind the pixel input.
+
+.. table:: Repair details
+
+   =============================================  ===========================================================
+   case                                           behaviour
+   =============================================  ===========================================================
+   start of frame inside an open frame            the rest of the current line and the remaining rows are
+                                                  padded with 0, counted as SHORT_FRAME only
+   start of frame that is also the end of a line  a one-beat line, padded and counted as SHORT_LINE
+   start of frame during surplus discarding       ends the discarding and is processed as a start of frame
+   start of frame tagged with CTRL.EN = 0 or a    discarded as STRAY, also after the repair of a short frame
+   running copy
+   =============================================  ===========================================================
+
+The status pulses leave one cycle after the beat that causes them is processed. ``frontend_busy``
+is 1 while a frame is open, while a frame is in flight, and while an accepted start of frame with
+CTRL.EN set has not yet been processed.
+
+Octave builder
+~~~~~~~~~~~~~~
+
+The builder has one stage for each octave, and stage k holds one word of octave k. A stage writes
+its word through its own write port of the line buffer. On an odd row of its frame it also reads
+the word of the row above, registers it and, in the next cycle, forms eight pixels of octave k + 1
+from the pair. These fill one half of the word register of stage k + 1. The read is made only when
+the half lies inside the words of octave k + 1, ceil(W(k+1) / 16), and only when stage k + 1 can
+take it. The last word of an octave-k row with an even index fills a lower half and completes its
+word with an upper half of 0.
+
+Each stage counts the global rows of its octave from the core reset and the row parity within the
+frame. When a stage takes the first word of a frame, it sends the frame descriptor of its octave to
+the detector of that octave: frame number, global row of row 0, Wk, Hk and t(k). A unit clock gate
+stops the builder while no stage holds a word.
+
+Line buffer
+~~~~~~~~~~~
+
+Each SRAM has its input and output registers. The address, enable and write enable are registered
+for each SRAM, and the write data once for each octave. A read granted in cycle t is in the input
+register in t + 1, read by the macro at the end of t + 1, captured at the end of t + 2 and given
+to its client in t + 3.
+
+.. table:: Arbitration of one SRAM
+
+   ==============================  =========================================================================
+   cycle (global count mod 4)      order
+   ==============================  =========================================================================
+   0, 1, 2                         writer, octave builder, detector, patch loaders
+   3                               patch loaders, writer, octave builder, detector
+   ==============================  =========================================================================
+
+Among the loader channels that request an SRAM, the channels above the last one granted at that
+SRAM come first, then the lowest-numbered. The channels of one lane are the lane's even and odd
+words, and at octave 3 both compete for LB14. The request-to-grant path of a loader is
+combinational, so a lane may present its next request in the cycle after a grant.
+
+Write release
+^^^^^^^^^^^^^
+
+A write of word w of row r replaces row r - 32 in the same SRAM location. The write may proceed
+only when (r - 32, 16 w + 15) comes before every valid protected point of its octave. A point
+(pr, pc) is after the write when d = (pr - (r - 32)) mod 256, read as signed, is positive, or when
+d = 0 and 16 w + 15 < pc. The lanes' points are registered once in the line buffer, while the
+detectors and the queue publish theirs from registers, so all points describe the same earlier
+cycle. The check is registered, and a write is granted only on a check made for the same held
+request, at least two cycles after the request appears. A stale check is safe because the
+protected points of an octave only move forward. Every hand-over overlaps: a keypoint is covered
+by the detector until the cycle after the queue has taken it, and by the queue until three cycles
+after its dispatch and until the ring's next head is loaded.
+
+The line buffer also publishes the writer position of each octave: the row being written and the
+number of its words already written. Both are updated in the cycle after a granted write.
+
+Detectors
+~~~~~~~~~
+
+A detector works in passes. Pass y of octave k shifts the pixel columns 12 to Wk - 12 of the
+eight rows y - 3 to y + 4 through a window of seven columns. It scores the rows y and y + 1 for the
+centres 15 to Wk - 15, decides the centres 16 to Wk - 16 of row y, and records for each of them one
+flag bit for the next pass, S(x, y + 1) > max(S(x - 1, y), S(x, y), S(x + 1, y)). A frame takes the
+passes y = 15 to Hk - 16, and pass 15 only records flags. The flag row is a shift register of
+Wk - 31 entries (993, 481, 225 and 97 at the largest widths) read one pass later. It replaces the
+two score rows that raster-order suppression would otherwise need to store.
+
+A centre is a keypoint when its flag is set, its score exceeds that of (x - 1, y) and it is at
+least that of (x + 1, y) and of the three centres of row y + 1. The score unit takes abs(p - c) and
+the sign of p - c for each circle pixel. An arc of nine counts only when its signs agree, and it
+then scores the least magnitude on it. This equals the specification's score wherever that score
+is positive, and every threshold is at least 0, so the thresholded score is the same.
+
+.. table:: Detector pipeline
+
+   ==========================  ==============================================================================
+   stage                       work
+   ==========================  ==============================================================================
+   fetch                       eight reads, one a cycle, for word w of the pass's rows, one word set ahead
+   word sets                   next set filled by the reads, current set shifted out one column at a time
+   window                      seven columns of eight rows
+   score, five stages          magnitudes and signs, runs of three, runs of nine with sign agreement, best of
+                               four arcs, best arc
+   threshold                   score kept when it exceeds t(k), into the suppression window
+   decision                    keypoint, flag of the row below, cursor, into a queue of four keypoints
+   ==========================  ==============================================================================
+
+Instance 0 has two score units and shifts one column a cycle. A keypoint (x, y) enters its queue
+at the end of the seventh cycle after the shift of column x + 4. Instance 1 has one score unit with
+a registered input. It scores the two rows of a column in consecutive cycles, so it shifts one
+column every two cycles, and its keypoints enter the queue two cycles later than those of
+instance 0. The whole pipeline stops while the keypoint queue holds three entries. The stop is
+registered and no keypoint is lost.
+
+The detector shifts column c of pass y only when row y + 15 has been written through column
+c + 11, which is when its keypoint (c - 4, y) has its whole patch in the buffer. It fetches word w
+only when rows up to y + 4 hold that word. Instance 1 starts a pass only when row y + 15 is
+complete, so a pass never waits for data. It serves octave 1 first, then 2, then 3. It starts no
+pass of a frame before its other octaves have finished every older frame. This ordering keeps a
+full ring of a newer frame from holding back a pass of an older one.
+
+A detector's protected point for octave k is the oldest keypoint of octave k in its queue. If there
+is none, the point is the decision cursor, which is the corner (y - 16, x - 16) of the next centre
+to decide. If the octave decides nothing yet, the point is row 0, column 0 of the first frame not
+yet decided. A frame with Wk or Hk under 32 has no centre to decide, so its octave finishes it as
+soon as it becomes the oldest frame of that octave. A frame is finished for octave k, and
+``frame_done`` pulses, when its last centre is decided and its last keypoint has left the detector.
+A unit clock gate stops the detector while it holds no frame, point or keypoint.
+
+Keypoint queue
+~~~~~~~~~~~~~~
+
+The two detectors take turns at the ring SRAM's write port when both offer a keypoint, and a full
+ring refuses its detector. Entries are written through a register. The head of each ring is held
+in registers. It is loaded directly from the entry that enters an empty ring, and otherwise read
+from the SRAM, so the next head is ready four cycles after a dispatch. A read never meets the write
+of its own address, because a ring is read only at entries already written.
+
+.. table:: Dispatch rules
+
+   ====================================  ==========================================================================
+   rule                                  implementation
+   ====================================  ==========================================================================
+   one offer at a time                   registered ``kp_valid`` to one ready lane, held until it accepts
+   lanes                                 lanes take turns, starting after the lane served last
+   older frame first                     only heads of the oldest frame not yet closed are offered
+   rings of one frame                    rings take turns, starting after the ring served last
+   octaves 2 and 3                       no offer while a lane's protected point has that octave, or in the three
+                                         cycles after a hand-over of that octave
+   sequence numbers                      taken at the offer, at most 15 outstanding until ``retire``
+   start time                            ``kp_time`` is the 16-bit cycle counter in the cycle of the hand-over
+   ====================================  ==========================================================================
+
+The end-of-frame token of the oldest frame is offered when every octave has reported the frame
+done and no ring holds one of its keypoints. It takes the next sequence number. Its count is the
+number of keypoints dispatched since the previous token. Each ring's protected point is its head.
+After a dispatch the point holds the dispatched keypoint for three cycles and until the next head
+is loaded, so that it overlaps the lane's own point.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane works on two patches at once. The loader writes one patch buffer while
+the gather unit reads the other, and the two gathers of a descriptor, the
+orientation and the table read follow each other on the buffer being read.
+The lane accepts a keypoint when the loader is idle and the buffer that was
+gathered longest ago is free, so patches are gathered in the order in which
+they were accepted. All lane registers, the banks included, run on the lane's
+unit clock gate, which is open while the lane holds a keypoint, a patch or a
+record, while ``kp_valid`` or ``copy_valid`` is 1, and during reset.
+
+Patch load
+^^^^^^^^^^
+
+The loader keeps one read request on each line-buffer channel. The channel of
+the row's first word (x - 16) div 16 also reads its third word, so it reads
+64 words a patch and the other channel 32. A channel presents row r only when
+row r - 3 has begun integration, which lets three row slots of two words each
+cover the read latency. Each returned word is rotated by x mod 16 bytes as it
+is written into its slot, so a half row is then a choice of one of the two
+words for every byte. ``prot_valid`` rises in the cycle after the keypoint is
+accepted and falls in the cycle after the last read of the patch is granted.
+
+.. table:: Load pipeline, row r complete in cycle c
+
+   ===========  ==========  ==========  ==================================================
+   stage        low half    high half   register written
+   ===========  ==========  ==========  ==================================================
+   arrival      grant + 3   grant + 3   rotated word in the row slot of row r
+   pairs        c           c + 1       byte choice and sums of two pixels
+   eights       c + 1       c + 2       sums of up to eight pixels
+   integral     c + 2       c + 3       sums of sixteen pixels with the row above and the
+                                        low half's total
+   write        c + 3       c + 4       eight bank words
+   ===========  ==========  ==========  ==================================================
+
+The two most recent half rows are kept in word order, since the
+one two steps back is the same half of the row above. A load therefore ends 9
+cycles after its last line-buffer read is granted, which is 73 cycles after
+acceptance when the line buffer grants every request (105 cycles at
+octave 3).
+
+Gathers
+^^^^^^^
+
+Each of the 16 slots holds its current corner, whose decoded bank is a
+register, and its next corner, which the field walk refills. A slot whose
+current corner is granted takes its next corner in the same cycle. The first
+corner of a gather is requested two cycles after the gather starts. A slot
+holds one finished box sum until its multiplier takes it, and the last corner
+of the slot's next field waits until then. The read data of a grant in cycle
+t are added to the slot's box sum in cycle t + 2.
+
+The bin-0 gather reads its offsets from the registers that later hold the
+rotated offsets, which are loaded from the copied bin-0 offsets when the
+gather starts. For the rotated gather the table words arrive in the order
+table 0 word 4b + i, table 1 word 4b + i, for i = 0 to 3, and the fields
+11i to 11i + 10 may be walked once both words of group i have arrived. With a
+free pattern table the first rotated corner is granted 7 cycles after the bin
+is known.
+
+Means and orientation
+^^^^^^^^^^^^^^^^^^^^^
+
+Two multipliers take the box sums, one from the even slots and one from the
+odd slots, each the lowest slot whose next last corner waits for the sum, or
+else the lowest slot with a sum. Each also looks up the field's reciprocal and
+the bin-0 offsets of the field and of its orientation partners, and forms the
+field weight w(f) = d(f) o(f) - (sum of o over the partners of f), where d(f)
+is the number of orientation pairs that contain f. The pair sums of the
+Orientation section are then equal to the sums of w(f) m(f) over the 43
+fields, which are formed as the bin-0 means arrive.
+
+.. table:: Field pipeline, in cycles after the grant of the field's last corner
+
+   ======  ==========================================================================
+   cycle   register written
+   ======  ==========================================================================
+   1       bank read data, half word chosen
+   2       box sum complete
+   3       multiplier choice, reciprocal and offsets of the field
+   4       four rows of the 18 x 17 product, field weights
+   5       rows summed in pairs
+   6       sum limited to 255
+   7       rotated mean (rotated gather) or weighted means (bin-0 gather)
+   8       gradient sums, complete after the 43rd bin-0 mean
+   9       magnitudes and octant fold
+   10      the eight threshold tests
+   ======  ==========================================================================
+
+The bin is used by the sequencer and the table reader in cycle 11, so the
+rotated gather starts 11 cycles after the last grant of the bin-0 gather, or
+later when its last sums wait for a multiplier.
+
+Record
+^^^^^^
+
+The rotated means stay in their registers from the start of the rotated gather
+until the record is accepted, and the 512 descriptor bits of ``rec_data`` are
+the outputs of the comparison network on those registers. The header is
+registered when the rotated gather starts. ``rec_valid`` rises in the cycle
+after the 43rd rotated mean is written, 8 cycles after the last rotated grant
+when the multipliers are free. The next rotated gather starts only after the
+record has been accepted, while the bin-0 gather of the next patch may run in
+the meantime.
+
+Descriptor interval
+^^^^^^^^^^^^^^^^^^^
+
+The next bin-0 gather starts in the cycle after the rotated gather of the
+previous patch has issued its last corner, and the buffer of that patch is
+offered to the dispatcher one cycle later. With I0 and I1 the cycles from the first
+grant to the last of the two gathers, the gathers of one descriptor take
+I0 + I1 + 19 cycles (2 before the first bin-0 grant, 11 to the bin, 7 to the
+first rotated grant and 1 to the next start). While keypoints wait and the
+line buffer grants every request, the interval between descriptor starts is
+the longer of this and the 75 cycles from the release of a buffer until its
+next patch may be gathered.
+
+.. table:: Lane registers that hold data between steps
+
+   ==========================  =========  ================================================
+   register                    bits       held
+   ==========================  =========  ================================================
+   copied pattern              1,333      h, r and bin-0 offsets of the 43 fields, from
+                                          the copy until the next copy
+   offsets of the gather       430        for the running gather
+   row slots                   768        three rows of two words
+   integral half rows          576        the two most recent half rows
+   request window              16 x 52    current and next corner and field walk of each slot
+   box sums                    16 x 42    running and finished sum of each slot
+   rotated means               344        from the rotated gather to the record's acceptance
+   patch headers               2 x 70     from acceptance to the rotated gather
+   ==========================  =========  ================================================
+
+Control port crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave (``ahb_regs``) decodes every transfer in its address phase on
+``clk_fab``. ID is answered there with zero wait states. A transfer with a bad
+size, alignment or address, or any transfer while the slave's reset window is
+open, gets the two-cycle ERROR response at once. Every other transfer waits
+with ``ahb_hreadyout`` at 0 while it crosses into the core domain by a
+four-phase request and acknowledge handshake. The response flops
+(``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``) drive the pins directly and
+also hold the slave's state, as the table below gives.
+
+.. table:: Response state
+
+   ============  =========  ================================
+   hreadyout     hresp      state
+   ============  =========  ================================
+   1             0          idle, or OKAY ending a transfer
+   0             0          waiting for the core
+   0             1          first ERROR cycle
+   1             1          second ERROR cycle
+   ============  =========  ================================
+
+``ahb_hrdata`` is loaded in every cycle, with the read data in the OKAY cycle
+of a read and with 0 otherwise, so it is never unknown once the clock runs.
+
+A core-register transfer runs through these steps. F0 is the fabric edge that
+samples the address phase and C1 the first core edge after the request rises.
+
+.. table:: Core-register read, edge by edge
+
+   =====  ===========  =================================================================
+   step   edge         event
+   =====  ===========  =================================================================
+   1      F0           address and direction are registered, the slave starts to wait
+   2      F1           no request is under way, so the bundle (word address, direction,
+                       write data from the data phase) is loaded and the request rises
+   3      C1, C2       the request passes the core's two-flop synchronizer
+   4      C3           the core captures the bundle
+   5      C4           the register is read or written, the response data and error
+                       flag are registered and the acknowledge rises
+   6      two fabric   the acknowledge passes the fabric's synchronizer
+          edges
+   7      next fabric  the response flops take the response (OKAY with the read data, or
+          edge         the first ERROR cycle) and the request falls
+   8      three core   the core sees the request low and drops the acknowledge
+          edges
+   9      two fabric   the fabric sees the acknowledge low, and the next request may rise
+          edges        at the following edge
+   =====  ===========  =================================================================
+
+A register access completes 6 or 7 fabric cycles after F0, depending on the
+phase between the clocks. A table access issues its table request at C4, and
+the acknowledge rises 4 core cycles later with the table's done pulse, so it
+completes after about 9 fabric cycles. A transfer that arrives while an
+earlier handshake is still closing waits until step 9. The core holds its
+response data and error flag from the rise of the acknowledge until the
+request has fallen, and the fabric samples them only while its synchronized
+acknowledge is high.
+
+The core executes a request in its own domain. A write to a read-only
+register (ID, FRAMES, COUNT) ends with OKAY and changes nothing. WIDTH and
+HEIGHT clamp the whole 32-bit value written, so 0x10040 written to WIDTH gives
+1024. A table access is refused with ERROR unless CTRL.EN is 0, STATUS.IDLE is
+1 and no copy runs (DR9). The low half of a table word is held in one core
+register, and a write of the high half of any word commits the word with the
+held low half. A core reset clears the held half to 0.
+
+Setting CTRL.EN raises ``copy_start`` for one cycle, and EN itself rises in the
+following cycle, together with ``copy_busy``. The front end therefore never
+sees EN at 1 with ``copy_busy`` at 0 before the copy has finished.
+
+Resets at the crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The slave's reset window is its synchronized fabric reset widened by one
+cycle. An address phase sampled in the window is refused, and a waiting
+transfer is aborted with ERROR. The response flops are steered by the window
+and never cleared by it, so no transfer ends with OKAY and reset data (DR5).
+The window opens at the fifth fabric edge after ``rst_fab_n`` falls and
+closes after the fifth edge after it rises, so an address phase at the sixth
+edge is served. A transfer sampled in the first four edges after the pin
+falls ends as it would without the reset if it completes before the window
+opens.
+
+The request flop has no reset term. A fabric reset stops new requests, but a
+request that is already high stays high until the acknowledge is seen and
+then waits for the acknowledge to fall. The core therefore never sees a
+request cut short while it samples the bundle. The bundle's clock gate is
+enabled only when a request is launched and has no reset term, so it cannot
+change under a request in flight.
+
+The fabric learns of a core reset from the last stage of the core reset tree,
+synchronized into ``clk_fab`` (DR7). While it is set, a core-register transfer
+is refused without a request, a waiting transfer is aborted with ERROR, and the
+request falls. The flag rises at most 4 core edges after ``rst_core_n`` falls.
+In simulation, every core-register transfer sampled from the second fabric
+edge after the pin fell ended with ERROR, because it was still waiting when
+the flag arrived. The flag falls with the core's internal reset, and a
+transfer sampled 3 fabric cycles later is served. After its reset the core
+takes a request only once it has seen the request low, so a request still
+high when the core leaves reset is ignored until it falls.
+
+Output stage
+~~~~~~~~~~~~
+
+``desc_out`` takes records from the lanes and end-of-frame tokens from the
+keypoint queue strictly in sequence order. It writes each one as ten 64-bit
+halves, one a cycle, into the output FIFO (a 128x64 1R1W macro holding 12
+records and 8 halves), and pulses ``retire`` and the source's ready with the
+tenth half. An end-of-frame record is written as its header (kind 2, frame
+number, record count) and four zero beats. A record is started only when the
+FIFO has room for all ten halves. A half becomes readable one cycle after the
+edge that wrote it, so the macro never reads and writes one address in the
+same cycle.
+
+A reader moves the ten halves of one record into the output buffer, and the
+record is offered only once all 640 bits are there. The buffer shifts down by
+one beat as each beat leaves, so the next beat is always in its two lowest
+words. A three-bit beat counter marks the first and last beat, and every
+counter value from 4 to 7 ends the record. Beats pass through a skid register
+into the output register, whose flops drive ``desc_tdata``, ``desc_tlast`` and
+``desc_tvalid`` directly (``desc_tvalid`` from a copy that drives the pin
+alone). ``desc_tready`` reaches only these two registers, their flags and the
+flop of the end-of-frame count pulse. An empty output register loads zeros,
+so ``desc_tdata`` is 0 while ``desc_tvalid`` is 0. When the last beat of an
+end-of-frame record is taken, ``last_count_valid`` pulses one cycle later with
+the record count.
+
+Core reset of the output
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset clears the writer, the FIFO pointers and the reader at once. A
+record whose first beat has been offered is completed unchanged (DR10). The
+output register, the skid register, the buffer and the beat counter, and the
+clock gates of these banks, take the reset only once the output register holds
+no beat, which is after the record's last beat has been taken. While the
+reset is asserted, no first beat enters the output register, so no new record
+starts. A record not yet offered is dropped at the first reset edge, also when
+``desc_tready`` stays low for the whole reset. This covers a record waiting in
+the buffer with its beat counter at 0, and one whose first beat is already in
+the skid register. If the reset ends before the offered record has left, the
+record still completes, and the output then resumes with the first record
+after the reset.
+
+When the fabric reset, synchronized into ``clk_core``, is asserted together
+with the core reset, the whole output stage is cleared at once, even in
+mid-record, and ``desc_tvalid`` falls at the next edge. This is the power-up
+case, so the block leaves reset with an idle output whatever its starting
+state.
+
+Pattern table
+~~~~~~~~~~~~~
+
+``pattern_table`` holds the three tables in single-port 256x64 macros. One
+access a cycle is issued to one of them, in this order of priority: the copy,
+the control port, then the lanes in turn. The address, write data and enables
+of the macros are registered, and so is their read data, so a read granted in
+cycle t returns its word in cycle t + 3, with ``pt_rvalid`` of the granted
+lane, ``copy_valid`` or ``tbl_done``. The read data is registered only after a
+read, since the macro output is undefined otherwise. All requesters share one
+read data bus.
+
+``pt_grant`` is given in the cycle in which the request is taken. Among the
+lanes that request, the one after the lane granted last wins, so every lane
+waits at most LANES cycles when neither the copy nor the control port is
+active. A lane may present its next request in the cycle after the grant. A
+control access arrives as a one-cycle request whose fields stay stable until
+its done pulse, and it waits in a pending flag behind a running copy.
+Control port and lanes never meet in practice, because a table access is
+refused while CTRL.EN is 1 or any lane is busy.
+
+``copy_start`` starts the copy of the 51 words that the lanes keep in
+registers: table 2 words 0 to 42, then table 0 words 0 to 3, then table 1
+words 0 to 3, one read a cycle. Each word is broadcast with its table and
+address 3 cycles after its read. ``copy_busy`` rises in the cycle after
+``copy_start`` and falls after the cycle of the last broadcast. A
+``copy_start`` during a copy restarts it from the first word and drops the
+broadcasts of the old copy still in the pipeline.
+
+Reset tree and display link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset synchronizer feeds one root register and a row of leaf registers,
+one leaf for each unit that the reset serves, so that each leaf can be placed
+beside its unit. One leaf of each tree is the flag for the other domain. The
+core tree has 10 + LANES leaves and the fabric tree 2.
+
+The link stages are ``data_stage1`` and ``data_stage2`` for the data (stage 1
+beside the north pins) and ``credit_stage1`` and ``credit_stage2`` for the
+credits (stage 1 beside the south pins). They have no reset and no enable.
 
 Sizes and margins
 -----------------

@@ -1,0 +1,27 @@
+`default_nettype none
+
+module sram_1r1w_128x64 (
+    input  wire        clk,
+    input  wire        re,
+    input  wire [6:0]  raddr,
+    output wire [63:0] rdata,
+    input  wire        we,
+    input  wire [6:0]  waddr,
+    input  wire [63:0] wdata
+);
+
+    fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .ren_in    (re),
+        .raddr_in  (raddr),
+        .rdata_out (rdata),
+        .wclk      (clk),
+        .wen_in    (we),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
+
+`default_nettype wire
