@@ -83,7 +83,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1 +lanes=1",
+      "+test=random +seed=2 +lanes=1",
+      "+test=stalls +seed=3 +lanes=1",
+      "+test=control +seed=4 +lanes=1",
+      "+test=core_reset +seed=5 +lanes=1",
+      "+test=fab_reset +seed=6 +lanes=1",
+      "+test=both_resets +seed=7 +lanes=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=min_reset +seed=8 +lanes=1",
+      "+test=malformed +seed=9 +lanes=1",
+      "+test=patterns +seed=10 +lanes=1",
+      "+test=wide +seed=11 +lanes=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,10 +126,14 @@ changes nothing.
    0x2000 - 0x27FF  TABLE2  RW      table 2, the same layout
    ===============  ======  ======  ===========================================================================
 
-A WIDTH or HEIGHT write outside its range is clamped to the range. A table
-word is written as two halves. The low half is held in the core domain, and
-the write of the high half commits the whole word to the SRAM. A read of
-either half reads the SRAM. A table access while CTRL.EN is 1, while
+A WIDTH or HEIGHT write outside its range is clamped to the range, taking
+the whole 32-bit value written. A write to ID, STATUS bits other than the
+flags, FRAMES or COUNT ends with OKAY and changes nothing. Unused register
+bits read as 0. COUNT and FRAMES read 0 after a core reset. A table
+word is written as two halves. The low half is held in one core register, and
+a write of the high half of any word commits that word with the held low half,
+so software writes the low half and then the high half of the same word. A
+core reset clears the held half to 0. A read of either half reads the SRAM. A table access while CTRL.EN is 1, while
 STATUS.IDLE is 0 or while the pattern copy runs ends with ERROR and changes
 nothing.
 
@@ -184,9 +188,12 @@ Resets at the ports
                    ends core-register transfers with ERROR from at most 4 fabric cycles after the pin falls
                    until at most 4 fabric cycles after the core has left reset. ID still reads. A table word
                    whose low half only was written is lost. CTRL.EN reads 0 after the reset.
-   ``rst_fab_n``   Every transfer whose address phase is sampled while the pin is low, or in the first 5
-                   fabric cycles after it rises, ends with ERROR. The link keeps passing flits and credits,
-                   two cycles from input to output, in every cycle.
+   ``rst_fab_n``   Every transfer whose address phase is sampled from the 5th fabric edge after the pin
+                   falls until the 5th edge after it rises ends with ERROR, and a transfer still waiting
+                   when that window opens is aborted with ERROR. A transfer sampled in the first 4 edges
+                   after the pin falls ends as it would without the reset if it completes before the window
+                   opens. The link keeps passing flits and credits, two cycles from input to output, in
+                   every cycle.
    both            As each alone. In addition the output stage is cleared at once, even in mid-record, and
                    the block leaves reset with ``desc_tvalid`` at 0 whatever its power-up state.
    ==============  ===========================================================================================
