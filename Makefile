@@ -90,3 +90,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(REPORT_DIR)
 
 include ci.mk
+include tools/equiv.mk

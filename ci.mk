@@ -1,0 +1,42 @@
+# checks that CI runs on every landing, from a clean checkout
+
+SHELL := /bin/bash
+CI_DIR := $(BUILD_DIR)/ci
+SIGNOFF ?= signoff
+CONFIG := signoff/sailor_fde.toml
+
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-self-test
+
+ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-early
+
+# bench on the RTL, and the lock and design checks
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-flow: report
+
+# the own checks fail on their bad inputs first
+ci-self-test:
+	@mkdir -p $(CI_DIR)
+	@tclsh scripts/check_slack.tcl tests/cases/summary_negative_slack.txt tests/cases/pending_empty routed \
+		> $(CI_DIR).slack_fault.log 2>&1 || status=$$?; \
+	if [ "$${status:-0}" != 1 ]; then cat $(CI_DIR).slack_fault.log; echo "slack check passed a bad input"; exit 1; fi
+	@echo "slack check fails on its bad input, as it must"
+
+ci-floorplan: floorplan place
+	CHECK_DEF=$(FLOORPLAN_DIR)/floorplan.def CHECK_STAGE=floorplan CHECK_UTILIZATION=$(CORE_UTILIZATION) \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|note|FLOORPLAN)'; \
+		test $${PIPESTATUS[0]} -eq 0
+	CHECK_DEF=$(PLACE_DIR)/placed.def CHECK_STAGE=placed CHECK_UTILIZATION=$(CORE_UTILIZATION) \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|note|FLOORPLAN)'; \
+		test $${PIPESTATUS[0]} -eq 0
+	sed -E '0,/(fakeram_256x128 .*) (N|FN) ;/s//\1 S ;/' $(FLOORPLAN_DIR)/floorplan.def > $(CI_DIR).bad_floorplan.def
+	CHECK_DEF=$(CI_DIR).bad_floorplan.def CHECK_STAGE=floorplan CHECK_UTILIZATION=$(CORE_UTILIZATION) \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(FAIL|FLOORPLAN)'; \
+		test $${PIPESTATUS[0]} -ne 0
+
+ci-slack: report
+	tclsh scripts/check_slack.tcl $(SUMMARY) signoff/pending placed
+
+ci-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early

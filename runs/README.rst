@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Setup is at the SS
+corner with 5% OCV and the full uncertainties, hold at the FF corner. The
+records beside this table give the reports' lines and the reasons.
+
+.. table:: Runs
+
+   ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
+   run                  commit      stage        WNS core/fab   TNS core     hold          overflow  DRC    cell area
+   ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
+   trial synthesis      before      synthesis    estimate only  -            -             -         -      160,209 cells at LANES = 3
+                        c99fc2c
+   place-c99fc2c        c99fc2c     placement    -10.4 / 256.6  -17.4 ps     -21.9 ps      -         -      18,682 um2, 117,092 cells
+                                                 ps                          (ideal)
+   ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
