@@ -58,7 +58,7 @@ set_input_delay {*}$fab_outside -min 0 $link_inputs
 set_output_delay {*}$fab_outside -max 600 $link_outputs
 set_output_delay {*}$fab_outside -min 0 $link_outputs
 
-# test ports, chains 0 to 29 on clk_core and 30 and 31 on clk_fab
+# test ports, chains 0 to 30 on clk_core and 31 on clk_fab
 proc scan_ports {name first last} {
     set names {}
     for {set bit $first} {$bit <= $last} {incr bit} {
@@ -66,15 +66,15 @@ proc scan_ports {name first last} {
     }
     return [get_ports $names]
 }
-set core_test_inputs [concat [scan_ports scan_in 0 29] [get_ports scan_en]]
+set core_test_inputs [concat [scan_ports scan_in 0 30] [get_ports scan_en]]
 set_input_delay {*}$core_outside -max 347.2 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
-set_output_delay {*}$core_outside -max 347.2 [scan_ports scan_out 0 29]
-set_output_delay {*}$core_outside -min 0 [scan_ports scan_out 0 29]
-set_input_delay {*}$fab_outside -max 625 [scan_ports scan_in 30 31]
-set_input_delay {*}$fab_outside -min 0 [scan_ports scan_in 30 31]
-set_output_delay {*}$fab_outside -max 625 [scan_ports scan_out 30 31]
-set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 30 31]
+set_output_delay {*}$core_outside -max 347.2 [scan_ports scan_out 0 30]
+set_output_delay {*}$core_outside -min 0 [scan_ports scan_out 0 30]
+set_input_delay {*}$fab_outside -max 625 [scan_ports scan_in 31 31]
+set_input_delay {*}$fab_outside -min 0 [scan_ports scan_in 31 31]
+set_output_delay {*}$fab_outside -max 625 [scan_ports scan_out 31 31]
+set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 31 31]
 
 # resets
 set_input_delay {*}$core_outside -max 347.2 [get_ports rst_core_n]

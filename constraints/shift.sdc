@@ -36,16 +36,16 @@ proc scan_ports {name first last} {
     return [get_ports $names]
 }
 
-# test ports, chains 0 to 29 on clk_core and 30 and 31 on clk_fab
-set core_test_inputs [concat [scan_ports scan_in 0 29] [get_ports scan_en]]
+# test ports, chains 0 to 30 on clk_core and 31 on clk_fab
+set core_test_inputs [concat [scan_ports scan_in 0 30] [get_ports scan_en]]
 set_input_delay {*}$core_outside -max 4000 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
-set_output_delay {*}$core_outside -max 4000 [scan_ports scan_out 0 29]
-set_output_delay {*}$core_outside -min 0 [scan_ports scan_out 0 29]
-set_input_delay {*}$fab_outside -max 4000 [scan_ports scan_in 30 31]
-set_input_delay {*}$fab_outside -min 0 [scan_ports scan_in 30 31]
-set_output_delay {*}$fab_outside -max 4000 [scan_ports scan_out 30 31]
-set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 30 31]
+set_output_delay {*}$core_outside -max 4000 [scan_ports scan_out 0 30]
+set_output_delay {*}$core_outside -min 0 [scan_ports scan_out 0 30]
+set_input_delay {*}$fab_outside -max 4000 [scan_ports scan_in 31 31]
+set_input_delay {*}$fab_outside -min 0 [scan_ports scan_in 31 31]
+set_output_delay {*}$fab_outside -max 4000 [scan_ports scan_out 31 31]
+set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 31 31]
 
 # pixel input and descriptor output
 set core_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser[*] pix_tlast desc_tready rst_core_n}]

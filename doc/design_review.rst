@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row is a fault that was shown with a failing case, the
 change that the specification carries for it, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` value. Rows DR15 to
-DR20 come from a second reading of the plan.
+DR20 come from a second reading of the plan, and DR21 from the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,10 @@ DR20 come from a second reading of the plan.
      - Short lines and frames are padded inside the block, surplus and stray
        beats discarded, each case flagged.
      - ``malformed``
+   * - DR21
+     - At LANES = 1 the core domain has 24,589 flops, so the planned 30 core
+       chains would hold 820 flops each, over the limit of 800.
+     - medium
+     - Chains 0 to 30 are on ``clk_core`` (793 flops each) and chain 31 holds
+       the 688 fabric flops.
+     - floorplan check, chain item, on the stitched database

@@ -54,7 +54,7 @@ Test
 ----
 
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` at 1. Chains 0 to
-29 shift on ``clk_core`` and chains 30 and 31 on ``clk_fab``. ``scan_out`` is
+30 shift on ``clk_core`` and chain 31 on ``clk_fab``. ``scan_out`` is
 0 while ``scan_en`` is 0.
 
 Power

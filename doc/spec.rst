@@ -505,9 +505,10 @@ Every register bank with an enable of eight bits or more is clock gated.
 Each lane, each detector and the octave builder also have a unit gate that
 stops them when idle. Every gate's test enable is driven by ``scan_en``.
 
-Scan uses 32 chains of at most 800 flops. Chains 30 and 31 are on
-``clk_fab`` (the link's 584 flops and the control port) and chains 0 to 29
-on ``clk_core``. No chain mixes clocks or ends on a synchronizer's first
+Scan uses 32 chains of at most 800 flops. Chains 0 to 30 are on
+``clk_core`` and chain 31 is on ``clk_fab``. At LANES = 1 the core domain has
+24,589 flops, which need 31 chains of at most 800 (793 each), and the fabric
+domain's 688 flops (the link's 584 and the control port's) fit one chain. No chain mixes clocks or ends on a synchronizer's first
 stage. Flops are swapped to scan flops after the floorplan and stitched by
 location after global placement. ``scan_out`` is gated with ``scan_en``, so
 it is constant in the functional mode, and it is tied low in the RTL until
