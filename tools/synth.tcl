@@ -41,7 +41,17 @@ if {$clock_gate ne ""} {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+# The equivalence check needs the inner stages and, with clock gating on, the hints of the same run.
+set stages ""
+if {[info exists ::env(SYNTH_STAGES)]} {
+    set stages $::env(SYNTH_STAGES)
+}
+if {$stages ne ""} {
+    synthesize -effort high -stages $stages
+    write_hints $stages
+} else {
+    synthesize -effort high
+}
 
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt

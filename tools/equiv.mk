@@ -1,0 +1,91 @@
+EQCHECK ?= eqcheck
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_BUDGET ?= 1200
+EQUIV_LAST_DB ?= $(PLACED_DB)
+
+# Every synthesis run keeps its inner stages and hints, because the proof needs those of the run
+# that wrote the netlist.
+EQUIV_STAGES := $(SYNTH_DIR)/stages
+export SYNTH_STAGES = $(abspath $(EQUIV_STAGES))
+
+.PHONY: equiv equiv-synth equiv-place equiv-fault
+
+equiv: equiv-synth equiv-place
+
+# libraries of the synthesis run, from the flow's own lists
+equiv_liberty = $$(printf 'set libraries_only 1\nsource flow/setup.tcl\nputs [concat $$liberty(ss) $$macro_liberty]\n' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+
+# reference, with the scan outputs taken off because the layout stitches the chains
+$(EQUIV_DIR)/reference/ref.v: FORCE
+	@mkdir -p $(@D)
+	@libs="$(equiv_liberty)"; test -n "$$libs" || { echo "equiv: no libraries from flow/setup.tcl"; exit 1; }; \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix -G ,$(PARAMETERS)) $$(for lib in $$libs; do printf -- '--lib %s ' $$lib; done) \
+		--remove-port scan_out --findings $(@D)/ref.findings -o $@.new $(RTL_SOURCES) > $(@D)/ref.log 2>&1 \
+		|| { tail -20 $(@D)/ref.log; rm -f $@.new; exit 1; }
+	@sha256sum $(RTL_SOURCES) > $(@D)/sources.sha256
+	@mv $@.new.boxes $@.boxes && mv $@.new $@
+
+# equiv_job(stage, netlist, expected exit): the run folder holds only the job, the inputs lie one
+# folder below
+define equiv_job
+	@run=$$(mkdir -p $(EQUIV_DIR)/$(1) && cd $(EQUIV_DIR)/$(1) && pwd -P); \
+	rm -rf $$run/in $$run/$(1).*; mkdir -p $$run/in; \
+	test -f $(EQUIV_STAGES)/hints.lec -a $(EQUIV_STAGES)/hints.lec -nt $(SYNTH_DIR)/inputs.sha256 \
+		|| { echo "equiv: no hints in $(EQUIV_STAGES) from the last synthesis; synthesize again"; exit 1; }; \
+	cp $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/reference/ref.v.boxes $$run/in/; \
+	cp -al $(EQUIV_STAGES) $$run/in/stages 2> /dev/null || cp -a $(EQUIV_STAGES) $$run/in/stages; \
+	sed -z -e 's/,[[:space:]]*scan_out[[:space:]]*);/);/' \
+		-e 's/\n\([[:space:]]*\)output \[31:0\] scan_out;/\n\1wire [31:0] scan_out;/' $(2) > $$run/in/net.v; \
+	if grep -q -E '(output.*|^[[:space:]]*)scan_out[[:space:]]*[,;)]' $$run/in/net.v; then \
+		echo "equiv: scan_out is still a port of $$run/in/net.v"; exit 1; fi; \
+	libs="$(equiv_liberty)"; \
+	{ \
+		echo "input_paths:"; \
+		echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+		echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+		echo "verilog_design1_top: '$(DESIGN)'"; \
+		echo "verilog_design2_top: '$(DESIGN)'"; \
+		echo "liberty_files: [$$(for lib in $$libs; do printf "'%s', " $$lib; done | sed 's/, $$//')]"; \
+		echo "mode: replace"; \
+		echo "golden_x: free"; \
+		echo "coarse_cells: true"; \
+		echo "clock: ['clk_core', 'clk_fab']"; \
+		echo "control_rule: off"; \
+		echo "constants: {scan_en: 0}"; \
+		echo "clock_gates: as_enables"; \
+		echo "hints: ['in/stages']"; \
+		echo "threads: $(THREADS)"; \
+		echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+		echo "report_json: '$(1).report.json'"; \
+		echo "log_file: '$(1).log'"; \
+	} > $$run/$(1).yaml; \
+	echo "equiv: $(1) netlist against the RTL"; \
+	start=$$(date +%s); \
+	( cd $$run && $(EQCHECK) --config $(1).yaml ) > $$run/$(1).out 2>&1; status=$$?; \
+	grep -E 'Verdict|Found difference|No difference|rror' $$run/$(1).out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'; \
+	echo "equiv: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
+	sha256sum --quiet -c $(EQUIV_DIR)/reference/sources.sha256 \
+		|| { echo "equiv: the RTL changed during the check"; exit 1; }; \
+	test $$status -eq $(if $(3),$(3),0) || { tail -20 $$run/$(1).out; exit 1; }
+endef
+
+equiv-synth: $(EQUIV_DIR)/reference/ref.v $(NETLIST)
+	$(call equiv_job,synth,$(NETLIST))
+
+# placed netlist without taps and fill
+equiv-place: $(EQUIV_DIR)/reference/ref.v $(EQUIV_LAST_DB) | equiv-synth
+	@mkdir -p $(EQUIV_DIR)/netlist
+	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
+		$(EQUIV_LAST_DB) $(EQUIV_DIR)/netlist/last.v > $(EQUIV_DIR)/netlist/write.tcl
+	@$(LAYPNR) -exit $(EQUIV_DIR)/netlist/write.tcl > $(EQUIV_DIR)/netlist/write.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/netlist/write.log; exit 1; }
+	$(call equiv_job,place,$(EQUIV_DIR)/netlist/last.v)
+
+# The check must fail on a netlist whose link_out_data[0] and link_out_data[1] are exchanged, with exit 1.
+equiv-fault: $(EQUIV_DIR)/reference/ref.v $(NETLIST)
+	@mkdir -p $(EQUIV_DIR)/netlist
+	@sed -e 's/(link_out_data\[0\])/(link_swap)/' -e 's/(link_out_data\[1\])/(link_out_data[0])/' -e 's/(link_swap)/(link_out_data[1])/' \
+		$(NETLIST) > $(EQUIV_DIR)/netlist/fault.v
+	@! cmp -s $(NETLIST) $(EQUIV_DIR)/netlist/fault.v || { echo "equiv: the fault changed nothing"; exit 1; }
+	$(call equiv_job,fault,$(EQUIV_DIR)/netlist/fault.v,1)
+	@echo "equiv: the swapped netlist fails, as it must"
