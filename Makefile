@@ -91,3 +91,4 @@ clean:
 
 include ci.mk
 include tools/equiv.mk
+include tools/reset_x.mk

@@ -5,9 +5,9 @@ CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-self-test
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-self-test ci-equiv ci-reset
 
-ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-early
+ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-early ci-equiv ci-reset
 
 # bench on the RTL, and the lock and design checks
 ci-function:
@@ -40,3 +40,9 @@ ci-slack: report
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early
+
+# the netlists against the RTL, and the proof's own failing case
+ci-equiv: equiv equiv-fault
+
+# four-state reset check, and its failing case
+ci-reset: reset-x reset-x-fault
