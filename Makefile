@@ -58,7 +58,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call timed,synth,$(DESIGN) $(PARAMETERS),$(call synth_command,$@,$(SYNTH_DIR)/reports))
 
-$(FLOORPLAN_DIR)/inputs.sha256: FORCE
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(NETLIST)
 	$(call stamp,$(NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SETUP),$(CORE_UTILIZATION))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(NETLIST)
@@ -66,7 +66,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(NETLIST)
 		DESIGN=$(DESIGN) NETLIST=$(NETLIST) STAGE_DIR=$(FLOORPLAN_DIR) CORE_UTILIZATION=$(CORE_UTILIZATION) \
 		$(call pnr_command,flow/floorplan.tcl))
 
-$(PLACE_DIR)/inputs.sha256: FORCE
+$(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),$(PLACE_DENSITY))
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
@@ -74,7 +74,7 @@ $(PLACED_DB): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
 		FLOORPLAN_DB=$(FLOORPLAN_DB) STAGE_DIR=$(PLACE_DIR) PLACE_DENSITY=$(PLACE_DENSITY) \
 		$(call pnr_command,flow/place.tcl))
 
-$(REPORT_DIR)/inputs.sha256: FORCE
+$(REPORT_DIR)/inputs.sha256: FORCE $(PLACED_DB)
 	$(call stamp,$(PLACED_DB) $(FUNC_SDC) flow/report.tcl $(FLOW_SETUP),)
 
 $(SUMMARY): $(REPORT_DIR)/inputs.sha256 $(PLACED_DB)
