@@ -14,4 +14,6 @@ records beside this table give the reports' lines and the reasons.
                         c99fc2c
    place-c99fc2c        c99fc2c     placement    -10.4 / 256.6  -17.4 ps     -21.9 ps      -         -      18,682 um2, 117,092 cells
                                                  ps                          (ideal)
+   ci-04fd364           04fd364     placement,   -10.4 / 256.6  -17.4 ps     -             -         -      same netlist as above;
+                                    proofs       ps                                                         both proofs exit 0
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
