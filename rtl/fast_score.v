@@ -18,7 +18,7 @@ module fast_score (
     // bright and dark arc minima wherever that maximum is positive, and every threshold is at
     // least 0, so the thresholded score is unchanged.
 
-    function [7:0] smaller;
+    function automatic [7:0] smaller;
         input [7:0] a;
         input [7:0] b;
         begin
@@ -26,7 +26,7 @@ module fast_score (
         end
     endfunction
 
-    function [7:0] larger;
+    function automatic [7:0] larger;
         input [7:0] a;
         input [7:0] b;
         begin
