@@ -157,6 +157,7 @@ module sailor_fde_tb;
   pattern_t default_pattern;
   pattern_t bad_pattern;
   pattern_t active_pattern;
+  bit stray_expected;
   byte unsigned pixels [$];
   int frame_number;
   int frames_opened;
@@ -256,13 +257,32 @@ module sailor_fde_tb;
     u_ahb.checked(BUS_MUST_PASS, 1'b1, address, 3'd2, data, 32'h0, 32'h0);
   endtask
 
+  // register bits that the map leaves unused, which read 0
+  function automatic logic [31:0] unused_bits(input logic [13:0] address);
+    case (address)
+      ADDRESS_CTRL: return 32'hffff_fffe;
+      ADDRESS_STATUS: return ~(STATUS_IDLE | STATUS_FRAME | STATUS_COPY | STATUS_FLAGS);
+      ADDRESS_WIDTH: return 32'hffff_f800;
+      ADDRESS_HEIGHT: return 32'hffff_f000;
+      ADDRESS_FRAMES: return 32'hffff_0000;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic expect_unused_zero(input logic [13:0] address, input logic [31:0] data);
+    if ((data & unused_bits(address)) != 0)
+      fail($sformatf("register %h reads %h, with unused bits set", address, data));
+  endtask
+
   task automatic read_register(input logic [13:0] address, output logic [31:0] data);
     u_ahb.checked(BUS_MUST_PASS, 1'b0, address, 3'd2, 32'h0, 32'h0, 32'h0);
     data = u_ahb.result_data;
+    expect_unused_zero(address, data);
   endtask
 
   task automatic expect_register(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask);
     u_ahb.checked(BUS_MUST_PASS, 1'b0, address, 3'd2, 32'h0, expected, mask);
+    expect_unused_zero(address, u_ahb.result_data);
   endtask
 
   task automatic expect_refused(input bit write, input logic [13:0] address, input logic [2:0] size,
@@ -327,6 +347,13 @@ module sailor_fde_tb;
     expect_register(ADDRESS_STATUS, 32'h0, STATUS_FLAGS);
   endtask
 
+  task automatic write_read_only(input logic [31:0] value);
+    write_register(ADDRESS_ID, value);
+    write_register(ADDRESS_FRAMES, value);
+    write_register(ADDRESS_COUNT, value);
+    write_register(ADDRESS_STATUS, value & ~STATUS_FLAGS);
+  endtask
+
   task automatic expect_idle();
     logic [31:0] status;
     read_register(ADDRESS_STATUS, status);
@@ -377,15 +404,27 @@ module sailor_fde_tb;
     endcase
   endtask
 
-  // beats of one line; pixels past the width carry noise, which the block ignores
+  // one beat of the current image; pixels past the width carry noise, which the block ignores
+  function automatic logic [63:0] pixel_beat(input int width, input int y, input int b);
+    logic [63:0] data;
+    data = next_random(random_state);
+    for (int i = 0; i < 8; i++)
+      if (8 * b + i < width)
+        data[8 * i +: 8] = pixels[y * width + 8 * b + i];
+    return data;
+  endfunction
+
+  // beats of one line, each with the pixel cycles that it costs the block, padding of a short line included
   task automatic push_line(input int width, input int y, input bit start, input int beat_count, input bit last);
     logic [63:0] data;
+    int work;
     for (int b = 0; b < beat_count; b++) begin
-      data = next_random(random_state);
-      for (int i = 0; i < 8; i++)
-        if (8 * b + i < width)
-          data[8 * i +: 8] = pixels[y * width + 8 * b + i];
-      u_source.push(data, start && b == 0, last && b == beat_count - 1);
+      data = pixel_beat(width, y, b);
+      work = width - 8 * b;
+      work = work > 8 ? 8 : work < 0 ? 0 : work;
+      if (last && b == beat_count - 1 && 8 * beat_count < width)
+        work += width - 8 * beat_count;
+      u_source.push_work(data, start && b == 0, last && b == beat_count - 1, stray_expected ? 0 : work);
     end
   endtask
 
@@ -607,6 +646,54 @@ module sailor_fde_tb;
     send_frame();
     wait_frames(1000000);
 
+    // with no corner at any threshold nothing holds the writer, so every beat is taken in its eight cycles
+    configure(256, 64, 32'hffffffff);
+    texture_noise(256, 64, 128, 60);
+    begin
+      longint unsigned first_beat;
+      longint unsigned first_edge;
+      longint unsigned beat_count;
+      first_beat = u_source.accepted + 1;
+      beat_count = 32 * 64;
+      send_frame();
+      wait_accepted(first_beat, 100000);
+      first_edge = u_source.last_accept_edge;
+      wait_accepted(first_beat + beat_count - 1, 1000000);
+      $display("stalls: %0d beats at full rate taken in %0d cycles", beat_count, u_source.last_accept_edge - first_edge);
+      if (u_source.last_accept_edge - first_edge > 8 * beat_count)
+        fail($sformatf("%0d beats at full rate took %0d cycles, more than one pixel a cycle allows", beat_count,
+                       u_source.last_accept_edge - first_edge));
+    end
+    wait_frames(1000000);
+
+    // A lone keypoint at (16, 24) on the corner of a bright square. The detector needs row y + 15 = 39
+    // only through column x + 15 = 31, so the idle lane describes the keypoint while the input pauses
+    // after the fourth beat of row 39.
+    configure(64, 64, 32'h0a0a0a14);
+    texture_uniform(64, 64, 100);
+    for (int y = 24; y < 64; y++)
+      for (int x = 16; x < 64; x++)
+        pixels[y * 64 + x] = 8'd255;
+    expect_pixels(64, 64, current.thresh);
+    if (u_scoreboard.last_expected_count != 1)
+      fail($sformatf("the square's corner gives %0d keypoints, not 1", u_scoreboard.last_expected_count));
+    begin
+      longint unsigned records;
+      records = u_sink.records;
+      push_lines(64, 0, 38, 1'b1);
+      push_line(64, 39, 1'b0, 4, 1'b0);
+      wait_source(1000000);
+      for (int i = 0; u_sink.records == records; i++) begin
+        if (i > 2000)
+          fail("the keypoint at (16, 24) was not described before row 39 went past column 31");
+        core_cycles(1);
+      end
+      for (int b = 4; b < 8; b++)
+        u_source.push_work(pixel_beat(64, 39, b), 1'b0, b == 7, 8);
+    end
+    push_lines(64, 40, 63, 1'b0);
+    wait_frames(1000000);
+
     // descriptor output held until write release stops the input
     configure(256, 96, 32'h0a0a0a14);
     texture_noise(256, 96, 128, 50);
@@ -657,26 +744,39 @@ module sailor_fde_tb;
     expect_register(ADDRESS_HEIGHT, 32'd32, 32'hfff);
     write_register(ADDRESS_HEIGHT, 32'd77);
     expect_register(ADDRESS_HEIGHT, 32'd77, 32'hfff);
+
+    // the whole 32-bit value is clamped, not its low bits
+    write_register(ADDRESS_WIDTH, 32'h0001_0040);
+    expect_register(ADDRESS_WIDTH, 32'd1024, 32'hffff_ffff);
+    write_register(ADDRESS_WIDTH, 32'd40);
+    write_register(ADDRESS_WIDTH, 32'hffff_ffff);
+    expect_register(ADDRESS_WIDTH, 32'd1024, 32'hffff_ffff);
+    write_register(ADDRESS_HEIGHT, 32'd4096);
+    expect_register(ADDRESS_HEIGHT, 32'd4095, 32'hffff_ffff);
+    write_register(ADDRESS_HEIGHT, 32'd40);
+    write_register(ADDRESS_HEIGHT, 32'h0001_0040);
+    expect_register(ADDRESS_HEIGHT, 32'd4095, 32'hffff_ffff);
+    write_register(ADDRESS_HEIGHT, 32'd40);
+    write_register(ADDRESS_HEIGHT, 32'h8000_0000);
+    expect_register(ADDRESS_HEIGHT, 32'd4095, 32'hffff_ffff);
+    write_register(ADDRESS_HEIGHT, 32'd77);
     for (int i = 0; i < 4; i++) begin
       value = 32'(next_random(random_state));
       write_register(ADDRESS_THRESH, value);
       expect_register(ADDRESS_THRESH, value, 32'hffff_ffff);
     end
-    write_register(ADDRESS_CTRL, 32'h1);
-    expect_register(ADDRESS_CTRL, 32'h1, 32'h1);
-    write_register(ADDRESS_CTRL, 32'h0);
-    expect_register(ADDRESS_CTRL, 32'h0, 32'h1);
+    write_register(ADDRESS_CTRL, 32'hffff_ffff);
+    expect_register(ADDRESS_CTRL, 32'h1, 32'hffff_ffff);
+    write_register(ADDRESS_CTRL, 32'hffff_fffe);
+    expect_register(ADDRESS_CTRL, 32'h0, 32'hffff_ffff);
 
-    // read-only registers keep their values whatever the response
-    for (int i = 0; i < 3; i++) begin
-      bit error;
-      logic [13:0] address;
-      address = i == 0 ? ADDRESS_ID : i == 1 ? ADDRESS_FRAMES : ADDRESS_COUNT;
-      u_ahb.write(address, 32'hffff_ffff, error);
-    end
+    // writes to read-only registers and to the read-only STATUS bits end with OKAY and change nothing
+    write_read_only(32'hffff_ffff);
+    write_read_only(32'h0);
     expect_register(ADDRESS_ID, ID_VALUE, 32'hffff_ffff);
-    expect_register(ADDRESS_FRAMES, 32'h0, 32'hffff);
+    expect_register(ADDRESS_FRAMES, 32'h0, 32'hffff_ffff);
     expect_register(ADDRESS_COUNT, 32'h0, 32'hffff_ffff);
+    expect_register(ADDRESS_STATUS, STATUS_IDLE, 32'hffff_ffff);
 
     // size, alignment and map errors change nothing
     write_register(ADDRESS_WIDTH, 32'd100);
@@ -742,13 +842,26 @@ module sailor_fde_tb;
     expect_table_word(2, 100, 64'h0bad_cafe_8765_4321);
     write_table_word(2, 100, old_word);
 
-    // a core reset loses a half-written word
+    // one low half is held for every word, so an upper half commits its word with the last low half written
+    write_register(table_address(1, 30), 32'h1357_9bdf);
+    write_register(table_address(2, 102) + 14'd4, 32'h0246_8ace);
+    expect_table_word(1, 30, default_pattern[1][30]);
+    expect_table_word(2, 102, 64'h0246_8ace_1357_9bdf);
+    write_register(table_address(0, 31) + 14'd4, 32'h0fed_cba9);
+    expect_table_word(0, 31, 64'h0fed_cba9_1357_9bdf);
+    write_table_word(2, 102, default_pattern[2][102]);
+    write_table_word(0, 31, default_pattern[0][31]);
+
+    // a core reset loses a half-written word, and the held half is 0 afterwards
     write_register(table_address(2, 101), 32'h5555_aaaa);
     u_reset.core_pulse(u_reset.core_minimum() + 2.0);
     after_core_reset();
     fabric_cycles(16);
     expect_table_word(2, 101, default_pattern[2][101]);
     expect_reset_values();
+    write_register(table_address(2, 101) + 14'd4, 32'h7777_1111);
+    expect_table_word(2, 101, 64'h7777_1111_0000_0000);
+    write_table_word(2, 101, default_pattern[2][101]);
 
     // a stray beat sets its flag, and W1C clears it
     u_source.push(64'h0, 1'b0, 1'b0);
@@ -759,9 +872,27 @@ module sailor_fde_tb;
     write_register(ADDRESS_STATUS, STATUS_STRAY);
     expect_register(ADDRESS_STATUS, 32'h0, STATUS_FLAGS);
 
-    // tables refuse every access while enabled
+    // the copy that enabling starts holds pix_tready at 0 for its 54 cycles, which outlast the response
     configure(256, 96, 32'h0a0a0a14);
+    core_cycles(2);
+    if (pix_tready !== 1'b1)
+      fail("pix_tready is 0 while the engine is idle and disabled");
     enable();
+    fork
+      for (int i = 0; i < 40; i++) begin
+        if (pix_tready !== 1'b0)
+          fail($sformatf("pix_tready is 1 %0d cycles after the write that starts the pattern copy", i));
+        core_cycles(1);
+      end
+      expect_register(ADDRESS_STATUS, STATUS_COPY, STATUS_COPY);
+    join
+    for (int i = 0; pix_tready !== 1'b1; i++) begin
+      if (i > 40)
+        fail("pix_tready is still 0 80 cycles after the pattern copy started");
+      core_cycles(1);
+    end
+
+    // tables refuse every access while enabled
     for (int i = 0; i < 4; i++) begin
       expect_refused(1'b1, table_address(i % 3, 7 + i), 3'd2, 32'hdead_beef);
       expect_refused(1'b1, table_address(i % 3, 7 + i) + 14'd4, 3'd2, 32'hdead_beef);
@@ -811,8 +942,8 @@ module sailor_fde_tb;
             fail("a table write was taken while the engine drained");
           probed = 1'b1;
         end
-        frame_end = u_scoreboard.end_records > 0 ? u_scoreboard.last_end_time : 1.0e12;
         read_register(ADDRESS_STATUS, status);
+        frame_end = u_scoreboard.end_records > 0 ? u_scoreboard.last_end_time : 1.0e12;
         if (u_ahb.response_time < frame_end && (status & STATUS_IDLE) != 0)
           fail($sformatf("STATUS.IDLE read 1 before the end-of-frame record left (STATUS %h, %0d records, %0d beats queued)",
                          status, u_sink.records, u_source.queued()));
@@ -841,6 +972,15 @@ module sailor_fde_tb;
     expect_table_word(1, 200, word);
     write_table_word(1, 200, default_pattern[1][200]);
     expect_flags(32'h0);
+
+    // the counters keep their values through writes
+    if (u_scoreboard.last_end_count == 0)
+      fail("the control frame gave no keypoint, so COUNT is not tried");
+    write_read_only(32'h0);
+    write_read_only(32'hffff_ffff);
+    check_counters();
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hffff_ffff);
+    expect_idle();
   endtask
 
   // core reset alone: in mid-traffic, under a stalled record, and the first access after its ERROR window
@@ -960,6 +1100,14 @@ module sailor_fde_tb;
     send_frame();
     wait_frames(1000000);
     check_counters();
+
+    // FRAMES and COUNT read 0 after a core reset
+    if (u_scoreboard.last_end_count == 0)
+      fail("the last frame gave no keypoint, so the clearing of COUNT is not tried");
+    u_reset.core_pulse(u_reset.core_minimum());
+    after_core_reset();
+    fabric_cycles(12);
+    expect_reset_values();
   endtask
 
   // a read of a core register, checked against the window of the last fabric reset
@@ -974,6 +1122,8 @@ module sailor_fde_tb;
     u_ahb.read(address, data, error);
     if (!error && data !== expected)
       fail($sformatf("read of %h gave %h with OKAY, expected %h", address, data, expected));
+    if (!error)
+      expect_unused_zero(address, data);
     if (u_reset.fabric_resets == 0) begin
       if (error)
         fail($sformatf("read of %h ended with ERROR", address));
@@ -1082,6 +1232,40 @@ module sailor_fde_tb;
         fail($sformatf("WIDTH read %h with OKAY after a fabric reset", read_data));
       current.thresh = data;
     end
+
+    // the window opens at the fifth edge after the pin falls: ID, answered at once, is served up to the fourth
+    // edge, and a core register sampled before the fifth still waits when the window opens
+    for (int edge_after = 1; edge_after <= 7; edge_after++)
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [63:0] base;
+        bit expect_error;
+        base = fabric_edge + 2;
+        u_reset.settle(20);
+        fork
+          begin
+            wait_fabric_edge(base);
+            #(fabric_period * 0.2 + 0.001 * random_below(random_state, 600));
+            u_reset.fabric_fall();
+          end
+          begin
+            wait_fabric_edge(base + 64'(edge_after) - 1);
+            u_ahb.transfer(1'b0, kind == 0 ? ADDRESS_ID : ADDRESS_THRESH, 3'd2, 32'h0, data, error);
+          end
+        join
+        expect_error = kind == 1 || edge_after >= 5;
+        if (u_ahb.address_edge != u_reset.fabric_fall_fabric_edge + 64'(edge_after) - 1)
+          fail($sformatf("a transfer meant for edge %0d after a fabric reset was sampled at edge %0d", edge_after,
+                         u_ahb.address_edge - u_reset.fabric_fall_fabric_edge + 1));
+        if (error != expect_error)
+          fail($sformatf("a read of %h sampled at edge %0d after the fabric reset fell ended with %s",
+                         kind == 0 ? ADDRESS_ID : ADDRESS_THRESH, edge_after, error ? "ERROR" : "OKAY"));
+        if (!error && data !== ID_VALUE)
+          fail($sformatf("ID read %h as a fabric reset fell", data));
+        while ($realtime < u_reset.fabric_fall_time + u_reset.fabric_minimum())
+          #(0.05);
+        u_reset.fabric_rise();
+        fabric_cycles(8);
+      end
 
     // ERROR for five cycles after the pin rises, then normal service
     for (int edge_after = 1; edge_after <= 8; edge_after++)
@@ -1331,6 +1515,36 @@ module sailor_fde_tb;
     check_counters();
   endtask
 
+  // Pixel cycles that start with beat first_count must all run before the next beat is taken, less one beat
+  // of eight cycles, because pix_tready may rise while the last padded beat is processed. The next beat is
+  // offered settle cycles after beat last_count is taken, once padding has begun and the queue has room.
+  task automatic padding_pause(input longint unsigned first_count, input longint unsigned last_count, input int settle,
+                               input int cycles);
+    longint unsigned first;
+    wait_accepted(first_count, 100000);
+    first = u_source.last_accept_edge;
+    wait_accepted(last_count, 100000);
+    core_cycles(settle);
+    fork
+      begin
+        wait_accepted(last_count + 1, 100000);
+        if (u_source.last_accept_edge + 8 < first + longint'(cycles))
+          fail($sformatf("a beat was taken %0d cycles into a line or padding of %0d pixel cycles",
+                         u_source.last_accept_edge - first, cycles));
+      end
+    join_none
+  endtask
+
+  task automatic wait_accepted(input longint unsigned count, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (u_source.accepted < count) begin
+      core_cycles(1);
+      if ($realtime - start > limit)
+        fail($sformatf("only %0d of %0d beats taken", u_source.accepted, count));
+    end
+  endtask
+
   // malformed input, repaired as the interface describes
   task automatic test_malformed();
     int width;
@@ -1342,13 +1556,17 @@ module sailor_fde_tb;
     configure(width, height, 32'h0a0a0a14);
     enable();
 
-    // short line, padded with 0
+    // short line, padded with 0; the next line is offered once padding has begun, and pix_tready stays 0
+    // until the short line's 64 pixel cycles have passed
     texture_noise(width, height, 128, 50);
     for (int x = 24; x < width; x++)
       pixels[10 * width + x] = 8'd0;
     expect_pixels(width, height, current.thresh);
     push_lines(width, 0, 9, 1'b1);
+    wait_source(100000);
+    core_cycles(100);
     push_line(width, 10, 1'b0, 3, 1'b1);
+    padding_pause(u_source.accepted + 1, u_source.accepted + 3, 28, width);
     push_lines(width, 11, height - 1, 1'b0);
     wait_frames(1000000);
     expect_flags(STATUS_SHORT_LINE);
@@ -1374,14 +1592,23 @@ module sailor_fde_tb;
     wait_frames(1000000);
     expect_flags(STATUS_LONG_LINE);
 
-    // short frame, padded with rows of 0 before the new frame starts
+    // short frame, padded with rows of 0 before the new frame starts; its start beat is offered alone,
+    // and the beat after it waits for the 28 padded rows
     texture_noise(width, height, 128, 50);
     for (int i = 20 * width; i < width * height; i++)
       pixels[i] = 8'd0;
     expect_pixels(width, height, current.thresh);
     push_lines(width, 0, 19, 1'b1);
+    u_source.add_work((height - 20) * width);
+    wait_source(100000);
+    core_cycles(100);
     texture_noise(width, height, 128, 50);
-    send_frame();
+    expect_pixels(width, height, current.thresh);
+    push_line(width, 0, 1'b1, 1, 1'b0);
+    padding_pause(u_source.accepted + 1, u_source.accepted + 1, 100, (height - 20) * width);
+    for (int b = 1; b < beats_per_line; b++)
+      u_source.push_work(pixel_beat(width, 0, b), 1'b0, b == beats_per_line - 1, 8);
+    push_lines(width, 1, height - 1, 1'b0);
     wait_frames(1000000);
     expect_flags(STATUS_SHORT_FRAME);
 
@@ -1392,6 +1619,7 @@ module sailor_fde_tb;
     expect_pixels(width, height, current.thresh);
     push_lines(width, 0, 19, 1'b1);
     push_line(width, 20, 1'b0, 3, 1'b0);
+    u_source.add_work(width - 24 + (height - 21) * width);
     texture_noise(width, height, 128, 50);
     send_frame();
     wait_frames(1000000);
@@ -1419,7 +1647,9 @@ module sailor_fde_tb;
     // a start of frame with the engine disabled opens nothing
     disable_engine();
     texture_noise(width, height, 128, 50);
+    stray_expected = 1'b1;
     push_lines(width, 0, height - 1, 1'b1);
+    stray_expected = 1'b0;
     wait_source(1000000);
     core_cycles(200);
     expect_flags(STATUS_STRAY);
@@ -1436,7 +1666,9 @@ module sailor_fde_tb;
     wait_frames(1000000);
     expect_flags(32'h0);
     texture_noise(width, height, 128, 50);
+    stray_expected = 1'b1;
     push_lines(width, 0, 3, 1'b1);
+    stray_expected = 1'b0;
     wait_source(1000000);
     expect_flags(STATUS_STRAY);
     check_counters();
@@ -1448,10 +1680,13 @@ module sailor_fde_tb;
       pixels[i] = 8'd0;
     expect_pixels(width, height, current.thresh);
     push_lines(width, 0, 29, 1'b1);
+    u_source.add_work((height - 30) * width);
     wait_source(1000000);
     disable_engine();
     texture_noise(width, height, 128, 50);
+    stray_expected = 1'b1;
     push_lines(width, 0, 5, 1'b1);
+    stray_expected = 1'b0;
     wait_frames(1000000);
     core_cycles(100);
     expect_flags(STATUS_SHORT_FRAME | STATUS_STRAY);
@@ -1516,7 +1751,60 @@ module sailor_fde_tb;
     send_frame();
     wait_frames(1000000);
     check_counters();
+
+    // large boxes, loaded while idle
+    disable_engine();
+    wait_frames(100000);
+    active_pattern = large_box_pattern(default_pattern);
+    if (!pattern_valid(active_pattern))
+      fail("the model rejects the large-box pattern");
+    load_tables(1'b0);
+    configure(96, 64, 32'h0a0a0a14);
+    enable();
+    texture_noise(96, 64, 128, 50);
+    send_frame();
+    wait_frames(1000000);
+
+    // Octave-2 keypoints alone, held by the output until the octave-2 writer reaches the row that
+    // replaces the top patch row of the oldest one, which the boxes on patch row 0 read.
+    configure(256, 224, 32'hff08ffff);
+    texture_blocks(256, 224, 16, 4);
+    send_frame();
+    u_sink.ready_hold = 1'b1;
+    while (u_source.stall_run < 2000) begin
+      core_cycles(100);
+      if (u_source.queued() == 0)
+        fail("the whole frame entered with desc_tready held at 0");
+    end
+    u_sink.ready_hold = 1'b0;
+    wait_frames(1000000);
+    $display("patterns: %0d octave-2 keypoints in the frame held against the writer", u_scoreboard.last_expected_count);
+    check_counters();
   endtask
+
+  // Boxes of every half size up to 15, each request slot of a lane getting one of 8 or more, with the
+  // default offsets pulled in so that every box still lies inside the patch. Boxes of half size 2 or less
+  // sit on patch row 0 at every bin, so that a lost top row changes their means.
+  function automatic pattern_t large_box_pattern(input pattern_t base);
+    pattern_t pattern;
+    int half;
+    int offset;
+    pattern = base;
+    for (int f = 0; f < FIELDS; f++) begin
+      half = (7 * f + 8 * (f / 16)) % 16;
+      pattern[2][f][3:0] = 4'(half);
+      pattern[2][f][32:16] = 17'((65536 + (2 * half + 1) * (2 * half + 1) - 1) / ((2 * half + 1) * (2 * half + 1)));
+      for (int b = 0; b < BINS; b++)
+        for (int t = 0; t < 2; t++) begin
+          offset = table_offset(base, t, b, f);
+          offset = offset < half - 16 ? half - 16 : offset > 15 - half ? 15 - half : offset;
+          if (t == 1 && half <= 2)
+            offset = half - 16;
+          pattern[t][4 * b + f / 11][5 * (f % 11) +: 5] = 5'(offset);
+        end
+    end
+    return pattern;
+  endfunction
 
   // one 1024-pixel line width, tall enough for octave-3 keypoints
   task automatic test_wide();
@@ -1529,6 +1817,33 @@ module sailor_fde_tb;
     if (u_scoreboard.octave_records[3] == 0)
       fail("the wide frame gave no octave-3 keypoint");
     u_scoreboard.report_lanes();
+
+    // A lone keypoint at (1008, 24), the last reported column, on the corner of a bright square. The
+    // detector evaluates centre row y while row y + 15 is written, so on the idle lane the record follows
+    // the last pixel of the patch by the descriptor's own latency, well within half a line.
+    configure(1024, 64, 32'h0c0c1018);
+    texture_uniform(1024, 64, 100);
+    for (int y = 24; y < 64; y++)
+      for (int x = 1008; x < 1024; x++)
+        pixels[y * 1024 + x] = 8'd255;
+    begin
+      longint unsigned records;
+      longint latency;
+      records = u_sink.records;
+      u_source.watch_count = u_source.accepted + 40 * 128;
+      send_frame();
+      if (u_scoreboard.last_expected_count != 1)
+        fail($sformatf("the square's corner gives %0d keypoints, not 1", u_scoreboard.last_expected_count));
+      while (u_sink.records == records)
+        core_cycles(1);
+      latency = longint'(u_sink.offer_edge) - longint'(u_source.watch_edge);
+      $display("wide: the record of the keypoint at (1008, 24) followed the last pixel of its patch by %0d cycles",
+               latency);
+      if (latency > 512)
+        fail("the detector fell behind the writer along the line");
+    end
+    wait_frames(1000000);
+    check_counters();
   endtask
 
 
@@ -1639,6 +1954,7 @@ module sailor_fde_tb;
   initial begin
     string paths [2];
     outputs_checked = 1'b0;
+    stray_expected = 1'b0;
     frame_number = 0;
     frames_opened = 0;
     current = default_config();
@@ -1679,6 +1995,7 @@ module sailor_fde_tb;
     core_cycles(50);
     $display("%s: %0d keypoint and %0d end-of-frame records checked, %0d link cycles checked, %0d transfers",
              test_name, u_scoreboard.keypoint_records, u_scoreboard.end_records, u_link.checked, u_ahb.transfers);
+    $display("%s: least margin of the input pace %0d cycles", test_name, u_source.slack_least);
     $display("FIGURE cycles %0d", core_edge);
     $display("BENCH PASS");
     $finish;

@@ -22,6 +22,7 @@ module tb_ahb_master
 
   // the single slave drives HREADY only during its own data phase
   logic data_phase;
+  bit read_phase;
   assign hready = data_phase ? hreadyout : 1'b1;
 
   longint unsigned random_state;
@@ -57,6 +58,7 @@ module tb_ahb_master
     address_time = 0;
     response_time = 0;
     data_phase = 1'b0;
+    read_phase = 1'b0;
     hsel = 1'b0;
     haddr = '0;
     htrans = IDLE;
@@ -65,10 +67,14 @@ module tb_ahb_master
     hwdata = '0;
   end
 
-  // a slave outside its data phase keeps HREADYOUT high and HRESP at OKAY
-  always @(posedge clk)
+  // a slave outside its data phase keeps HREADYOUT high and HRESP at OKAY, and HRDATA is 0 except in the
+  // OKAY cycle of a read
+  always @(posedge clk) begin
     if (idle_check && !data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail($sformatf("HREADYOUT %b HRESP %b outside a transfer", hreadyout, hresp));
+    if (idle_check && !(data_phase && read_phase && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
+      fail($sformatf("HRDATA is %h outside the OKAY cycle of a read", hrdata));
+  end
 
   // the bus is driven at falling edges and sampled at rising edges
   task automatic drive_idle();
@@ -101,12 +107,14 @@ module tb_ahb_master
   endtask
 
   // waits out one data phase, entered at the falling edge after its address phase
-  task automatic data_phase_wait(input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
+  task automatic data_phase_wait(input bit read, input logic [31:0] write_data, output logic [31:0] read_data,
+                                 output bit error);
     int waited;
     bit first_error;
     waited = 0;
     first_error = 1'b0;
     hwdata = write_data;
+    read_phase = read;
     data_phase = 1'b1;
     forever begin
       @(posedge clk);
@@ -171,7 +179,7 @@ module tb_ahb_master
         drive_address(request_write, request_address, request_size);
         address_phase();
         drive_idle();
-        data_phase_wait(request_data, result_data, result_error);
+        data_phase_wait(!request_write, request_data, result_data, result_error);
         data_phase = 1'b0;
         hwdata = 32'(next_random(random_state));
         if (!request_write && !result_error && $isunknown(result_data))
@@ -191,11 +199,11 @@ module tb_ahb_master
         drive_address(1'b1, request_address, 3'd2);
         address_phase();
         drive_address(1'b0, request_next_address, 3'd2);
-        data_phase_wait(request_data, unused, result_error);
+        data_phase_wait(1'b0, request_data, unused, result_error);
         address_edge = response_edge;
         address_time = response_time;
         drive_idle();
-        data_phase_wait(32'(next_random(random_state)), result_next_data, result_next_error);
+        data_phase_wait(1'b1, 32'(next_random(random_state)), result_next_data, result_next_error);
         data_phase = 1'b0;
       end
       default: begin

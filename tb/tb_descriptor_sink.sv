@@ -45,6 +45,7 @@ module tb_descriptor_sink
   int core_high;
   int core_last_low;
   bit both_seen;
+  bit previous_valid;
 
   task automatic fail(input string message);
     $display("BENCH FAIL descriptor output: %s (core edge %0d, %0t)", message, core_edge, $realtime);
@@ -77,6 +78,7 @@ module tb_descriptor_sink
     core_high = 0;
     core_last_low = 0;
     both_seen = 1'b0;
+    previous_valid = 1'b0;
     tready = 1'b0;
     record_valid = 1'b0;
     record_data = '0;
@@ -167,7 +169,13 @@ module tb_descriptor_sink
         end
       end else if (tvalid !== 1'b0)
         fail($sformatf("desc_tvalid is %b", tvalid));
+      // An empty output register loads zeros. Both resets together clear only its valid flags, so the beat
+      // that they cut stays on desc_tdata for the one cycle before the next load.
+      else if ((tdata !== '0 || tlast !== 1'b0) && !(both_seen && previous_valid))
+        fail($sformatf("desc_tdata %h and desc_tlast %b with desc_tvalid at 0", tdata, tlast));
     end
+
+    previous_valid = tvalid === 1'b1;
 
     // next cycle's ready
     if (ready_hold || beat == stall_at_beat)

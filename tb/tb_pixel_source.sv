@@ -17,6 +17,7 @@ module tb_pixel_source
     logic [63:0] data;
     logic        user;
     logic        last;
+    int          work;
   } beat_t;
 
   beat_t pending [$];
@@ -29,6 +30,19 @@ module tb_pixel_source
   longint unsigned stall_run;
   longint unsigned longest_stall;
   longint unsigned frame_starts;
+  longint unsigned last_accept_edge;
+  longint unsigned watch_count;
+  longint unsigned watch_edge;
+  longint slack_least;
+
+  // The block works one pixel a cycle, padding included, and holds at most four beats, so beat n can be
+  // taken only once the pixel cycles of every beat up to n - HELD have run since the earliest of them was
+  // taken. The tests give each beat its pixel cycles, 0 for a beat that the block discards.
+  localparam int HELD = 5;
+  longint work_done [$];
+  longint accept_edges [$];
+  longint work_total;
+  longint start_bound;
 
   // core reset window
   int edges_low;
@@ -40,12 +54,35 @@ module tb_pixel_source
     $finish;
   endtask
 
-  task automatic push(input logic [63:0] data, input logic user, input logic last);
+  task automatic push_work(input logic [63:0] data, input logic user, input logic last, input int work);
     beat_t beat;
     beat.data = data;
     beat.user = user;
     beat.last = last;
+    beat.work = work;
     pending.push_back(beat);
+  endtask
+
+  task automatic push(input logic [63:0] data, input logic user, input logic last);
+    push_work(data, user, last, 0);
+  endtask
+
+  // padding that the block must run after the last beat pushed
+  task automatic add_work(input int work);
+    pending[pending.size() - 1].work += work;
+  endtask
+
+  // beats of a frame that a core reset cut are stray and cost nothing
+  task automatic zero_work();
+    foreach (pending[i])
+      pending[i].work = 0;
+  endtask
+
+  task automatic forget_pace();
+    work_done.delete();
+    accept_edges.delete();
+    work_total = 0;
+    start_bound = -(64'sd1 <<< 62);
   endtask
 
   // the beat that may be on offer stays until it is taken
@@ -69,6 +106,11 @@ module tb_pixel_source
     stall_run = 0;
     longest_stall = 0;
     frame_starts = 0;
+    last_accept_edge = 0;
+    watch_count = 0;
+    watch_edge = 0;
+    slack_least = 64'sd1 <<< 62;
+    forget_pace();
     edges_low = 0;
     edges_high = 0;
     last_low_length = 0;
@@ -95,13 +137,44 @@ module tb_pixel_source
       fail($sformatf("pix_tready is %b at edge %0d after a core reset", tready, edges_high));
   end
 
+  // input pace
+  task automatic pace(input longint accept_edge, input int work);
+    longint slack;
+
+    // a discarded beat leaves the queue at once and holds no place among the beats being worked on
+    if (work == 0)
+      return;
+    accept_edges.push_back(accept_edge - work_total);
+    work_total += work;
+    work_done.push_back(work_total);
+    if (work_done.size() > HELD) begin
+      if (accept_edges[0] > start_bound)
+        start_bound = accept_edges[0];
+      slack = accept_edge - work_done[0] - start_bound;
+      if (slack < slack_least)
+        slack_least = slack;
+      if (slack < 0)
+        fail($sformatf("a beat was taken %0d cycles before the pixels ahead of it could have been processed", -slack));
+      void'(accept_edges.pop_front());
+      void'(work_done.pop_front());
+    end
+  endtask
+
   // stream
   always @(posedge clk) begin
     logic [63:0] noise;
+    if (!rst_n) begin
+      forget_pace();
+      zero_work();
+    end
     if (tvalid && tready) begin
       accepted++;
+      last_accept_edge = core_edge;
+      if (accepted == watch_count)
+        watch_edge = core_edge;
       if (tuser)
         frame_starts++;
+      pace(longint'(core_edge), pending[0].work);
       void'(pending.pop_front());
     end
 

@@ -322,8 +322,12 @@ module tb_scoreboard
                  frame_entry.record, record);
       if (record[97:96] != '0 || record[127:112] != '0)
         mismatch("end-of-frame lane or start time is not 0", frame_entry.record, record);
+      if (record[39:0] != '0)
+        mismatch("end-of-frame position, octave, orientation or score is not 0", frame_entry.record, record);
       if (record[639:128] != '0)
         mismatch("end-of-frame descriptor beats are not 0", frame_entry.record, record);
+      if (record !== frame_entry.record)
+        mismatch("end-of-frame record differs from the model", frame_entry.record, record);
       void'(frames.pop_front());
       end_records++;
       last_end_time = $realtime;
