@@ -1,0 +1,10 @@
+# laypnr leaves the nets of ports under case analysis unrepaired unless asked, and scan_en, held at 0
+# in func mode, drives every SE pin and clock gate through its buffer tree.
+set repair_design_options {-case_ports}
+
+# On global routes the hold repair pads every end that meets hold narrowly, which cost thousands
+# of cells. Only ends under 4 ps are repaired, to 4 ps, which covers what extraction moves.
+set hold_repair_options {-hold_margin 4 -hold_missed_only}
+
+# A detailed route that does not converge stops after an hour with its violations reported.
+set detail_route_options {-droute_time_limit 3600}
