@@ -67,7 +67,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(NETLIST)
 		$(call pnr_command,flow/floorplan.tcl))
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),$(PLACE_DENSITY))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl flow/scan.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),$(PLACE_DENSITY))
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
 	$(call timed,place,$(PLACE_DENSITY)% density,\
@@ -86,8 +86,66 @@ $(SUMMARY): $(REPORT_DIR)/inputs.sha256 $(PLACED_DB)
 	@QT_QPA_PLATFORM=offscreen DEF=$*.def IMAGE=$@ $(OPENROAD) -exit flow/picture.tcl > $*.picture.log 2>&1 \
 		|| { tail -20 $*.picture.log; exit 1; }
 
+# clock trees, routing and the final views
+CTS_DIR := $(BUILD_DIR)/cts
+GLOBAL_ROUTE_DIR := $(BUILD_DIR)/global_route
+ROUTE_DIR := $(BUILD_DIR)/route
+FINISH_DIR := $(BUILD_DIR)/finish
+GDS_DIR := $(BUILD_DIR)/gds
+
+CTS_DB := $(CTS_DIR)/cts.odb
+GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/global_route.odb
+ROUTED_DB := $(ROUTE_DIR)/routed.odb
+FINAL_DB := $(FINISH_DIR)/final.odb
+GDS := $(GDS_DIR)/$(DESIGN).gds
+PYTHON_EXE ?= python3
+
+LAYOUT_SETUP := $(FLOW_SETUP) flow/figures.tcl flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)
+
+.PHONY: cts route finish flow
+
+cts: $(CTS_DB) $(CTS_DIR)/cts.png
+route: $(ROUTED_DB) $(ROUTE_DIR)/routed.png
+finish: $(GDS) $(FINISH_DIR)/final.png
+flow: finish
+
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACED_DB)
+	$(call stamp,$(PLACED_DB) $(FUNC_SDC) flow/cts.tcl $(LAYOUT_SETUP),)
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256 $(PLACED_DB)
+	$(call timed,cts,clock trees and timing repair,\
+		PLACED_DB=$(PLACED_DB) STAGE_DIR=$(CTS_DIR) $(call pnr_command,flow/cts.tcl))
+
+$(GLOBAL_ROUTE_DIR)/inputs.sha256: FORCE $(CTS_DB)
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) flow/global_route.tcl $(LAYOUT_SETUP),)
+
+$(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha256 $(CTS_DB)
+	$(call timed,global_route,global route and repair,\
+		CTS_DB=$(CTS_DB) STAGE_DIR=$(GLOBAL_ROUTE_DIR) $(call pnr_command,flow/global_route.tcl))
+
+$(ROUTE_DIR)/inputs.sha256: FORCE $(GLOBAL_ROUTE_DB)
+	$(call stamp,$(GLOBAL_ROUTE_DB) $(FUNC_SDC) flow/detail_route.tcl $(LAYOUT_SETUP),)
+
+$(ROUTED_DB): $(ROUTE_DIR)/inputs.sha256 $(GLOBAL_ROUTE_DB)
+	$(call timed,detail_route,detailed route,\
+		GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) STAGE_DIR=$(ROUTE_DIR) $(call pnr_command,flow/detail_route.tcl))
+
+$(FINISH_DIR)/inputs.sha256: FORCE $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) $(FUNC_SDC) flow/finish.tcl $(LAYOUT_SETUP),)
+
+$(FINAL_DB): $(FINISH_DIR)/inputs.sha256 $(ROUTED_DB)
+	$(call timed,finish,fill and final views,\
+		DESIGN=$(DESIGN) ROUTED_DB=$(ROUTED_DB) STAGE_DIR=$(FINISH_DIR) GDS=$(GDS) $(call pnr_command,flow/finish.tcl))
+
+$(GDS_DIR)/inputs.sha256: FORCE $(FINAL_DB)
+	$(call stamp,$(FINAL_DB) flow/gds.py,)
+
+$(GDS): $(GDS_DIR)/inputs.sha256 $(FINAL_DB)
+	$(call timed,gds,merge with the cell layouts,$(PYTHON_EXE) flow/gds.py $(FINISH_DIR)/gds_inputs.txt)
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(REPORT_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(REPORT_DIR) \
+		$(CTS_DIR) $(GLOBAL_ROUTE_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(GDS_DIR)
 
 include ci.mk
 include tools/equiv.mk

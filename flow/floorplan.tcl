@@ -145,10 +145,13 @@ put_macro [lindex $keypoint_queue 0 2] [expr {$link_centre - $queue_width / 2.0}
     [expr {$core_middle - $queue_height / 2.0}] MY
 
 # pattern tables at the west side of the east region, pins facing the lanes
-set table_bottom [expr {$core_middle - 1.5 * $table_height}]
+# The stacked tables keep a gap of two halos, because a read pin at the edge of one table sits too
+# close to the obstruction of the next for the router's M4 spacing.
+set table_gap [expr {2 * $halo}]
+set table_bottom [expr {$core_middle - 1.5 * $table_height - $table_gap}]
 foreach entry $pattern_tables {
     lassign $entry index - name
-    put_macro $name $east_start [expr {$table_bottom + (2 - $index) * $table_height}] MY
+    put_macro $name $east_start [expr {$table_bottom + (2 - $index) * ($table_height + $table_gap)}] MY
 }
 
 # output FIFO at the east edge centre, pins facing west

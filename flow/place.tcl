@@ -9,6 +9,10 @@ run_hook place_settings
 set density [expr {$::env(PLACE_DENSITY) / 100.0}]
 global_placement -timing_driven -density $density
 
+# scan chains
+source flow/scan.tcl
+stitch_scan_chains
+
 # port buffers
 buffer_ports -inputs -outputs
 

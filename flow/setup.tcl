@@ -21,6 +21,7 @@ set macro_liberty [lmap master $macro_masters { string cat $liberty_dir/$master.
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lef [lmap flavor $flavors { string cat $platform/lef/asap7sc7p5t_28_[dict get $flavor_tags $flavor]_1x_220121a.lef }]
 set macro_lef [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+set cell_gds [lmap flavor $flavors { string cat $platform/gds/asap7sc7p5t_28_[dict get $flavor_tags $flavor]_220121a.gds }]
 
 # DFFHQx4 has no scan twin, so registers map to DFFHQN, which the scan step turns into SDFH.
 # The design has only rising-edge flops with synchronous resets, so latches and the other flops are barred.
@@ -67,10 +68,15 @@ proc read_constraints {mode} {
     read_sdc constraints/$mode.sdc
 }
 
+# Synthesis infers every clock gate as ICGx1. Layout may size them, so that a gate drives its
+# registers itself and needs no leaf buffer of the tree below it.
+set clock_gate_sizes {ICGx1_ASAP7* ICGx2_ASAP7* ICGx3_ASAP7* ICGx4_ASAP7* ICGx5_ASAP7*}
+
 proc load_design {database} {
-    global dont_use
+    global dont_use clock_gate_sizes
     read_db $database
     set_dont_use $dont_use
+    unset_dont_use $clock_gate_sizes
     set_routing_layers -signal M2-M7 -clock M4-M7
     read_constraints func
 }

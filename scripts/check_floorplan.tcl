@@ -237,43 +237,105 @@ result routing_layers [expr {$layer_ok && !$wires_high && ![llength $high_layer]
 # scan
 result scan_flops [expr {$flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $flops plain flops left"
 if {$stage eq "stitched"} {
+    # Repair puts buffers and inverter pairs into the chains, so each net is followed through
+    # buffers and inverters to the scan inputs and gates that it reaches without inversion.
+    proc chain_loads {net} {
+        set found {}
+        set front [list $net 0]
+        for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+            set next {}
+            foreach {current inverted} $front {
+                foreach iterm [$current getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set pin [[$iterm getMTerm] getName]
+                    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                        set flip [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $inverted : $inverted}]
+                        foreach out [$inst getITerms] {
+                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                                lappend next [$out getNet] $flip
+                            }
+                        }
+                    } elseif {!$inverted} {
+                        lappend found $iterm
+                    }
+                }
+                if {!$inverted} {
+                    foreach bterm [$current getBTerms] {
+                        lappend found $bterm
+                    }
+                }
+            }
+            set front $next
+        }
+        return $found
+    }
+
     set chains {}
     foreach bterm [$block getBTerms] {
-        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
-            set net [$bterm getNet]
-            set length 0
-            set seen {}
-            while {$net ne "NULL"} {
-                set next "NULL"
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[[$iterm getMTerm] getName] eq "SI" && [$inst getName] ni $seen} {
-                        lappend seen [$inst getName]
-                        incr length
-                        foreach out [$inst getITerms] {
-                            if {[[$out getMTerm] getName] eq "QN"} {
-                                set next [$out getNet]
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        set end ""
+        set seen {}
+        while {$net ne "NULL"} {
+            set next "NULL"
+            set inputs 0
+            foreach load [chain_loads $net] {
+                if {[string match *BTerm* $load]} {
+                    continue
+                }
+                set inst [$load getInst]
+                set pin [[$load getMTerm] getName]
+                if {$pin eq "SI" && [$inst getName] ni $seen} {
+                    lappend seen [$inst getName]
+                    incr length
+                    incr inputs
+                    set next [[$inst findITerm QN] getNet]
+                } elseif {[string match AND2* [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            foreach port [chain_loads [$out getNet]] {
+                                if {[string match *BTerm* $port] && [regexp {^scan_out} [$port getName]]} {
+                                    set end [$port getName]
+                                }
                             }
                         }
                     }
                 }
-                set net $next
             }
-            lappend chains $chain $length
+            if {$inputs > 1} {
+                set end "a branch"
+                break
+            }
+            set net $next
         }
+        lappend chains $chain [list $length $end]
     }
     set long {}
     set empty {}
-    foreach {chain length} $chains {
+    set open {}
+    foreach {chain figures} $chains {
+        lassign $figures length end
         if {$length > 800} {
             lappend long "$chain ($length)"
         }
         if {$length == 0} {
             lappend empty $chain
         }
+        if {$end ne "scan_out\[$chain\]"} {
+            lappend open "$chain ([expr {$end eq "" ? "no scan_out" : $end}])"
+        }
     }
-    result chains [expr {[llength $chains] == 64 && ![llength $long] && ![llength $empty]}] \
-        "[expr {[llength $chains] / 2}] chains, over 800 flops: $long, empty: $empty"
+    set lengths [lmap {chain figures} $chains { lindex $figures 0 }]
+    result chains [expr {[llength $chains] == 64 && ![llength $long] && ![llength $empty] && ![llength $open]}] \
+        "[expr {[llength $chains] / 2}] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+        over 800 flops: $long, empty: $empty, not ending on their own scan_out: $open"
 } else {
     puts "note  chains: not judged at the $stage stage, because the chains are stitched after global placement"
 }
