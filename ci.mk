@@ -11,9 +11,12 @@ ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-early ci-equiv ci-
 
 # bench on the RTL, and the lock and design checks
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/function
 
-ci-flow: report
+ci-flow: report route
+
+# the last netlist of the flow is the routed one
+EQUIV_LAST_DB = $(ROUTED_DB)
 
 # the own checks fail on their bad inputs first
 ci-self-test:
