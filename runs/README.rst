@@ -16,4 +16,7 @@ records beside this table give the reports' lines and the reasons.
                                                  ps                          (ideal)
    ci-04fd364           04fd364     placement,   -10.4 / 256.6  -17.4 ps     -             -         -      same netlist as above;
                                     proofs       ps                                                         both proofs exit 0
+   route-7534d49        7534d49     detailed     24.6 / 281.2   0            3.4 / 4.6     0         0      19,822 um2, 128,600 cells;
+                                    route        ps, resets                  ps                             reset inputs -226.6 ps
+                                                 apart
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
