@@ -5,13 +5,13 @@ CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-self-test ci-equiv ci-reset
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-routed ci-self-test ci-equiv ci-reset
 
-ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-early ci-equiv ci-reset
+ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-routed ci-early ci-equiv ci-reset
 
-# bench on the RTL, and the lock and design checks
+# bench, coverage and mutants on the RTL, and the lock and design checks
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_DIR)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
 
 ci-flow: report route
 
@@ -24,7 +24,10 @@ ci-self-test:
 	@tclsh scripts/check_slack.tcl tests/cases/summary_negative_slack.txt tests/cases/pending_empty routed \
 		> $(CI_DIR).slack_fault.log 2>&1 || status=$$?; \
 	if [ "$${status:-0}" != 1 ]; then cat $(CI_DIR).slack_fault.log; echo "slack check passed a bad input"; exit 1; fi
-	@echo "slack check fails on its bad input, as it must"
+	@tclsh scripts/check_slack.tcl tests/cases/figures_route_violation.txt tests/cases/pending_empty routed \
+		> $(CI_DIR).route_fault.log 2>&1 || status=$$?; \
+	if [ "$${status:-0}" != 1 ]; then cat $(CI_DIR).route_fault.log; echo "slack check passed a router violation"; exit 1; fi
+	@echo "slack check fails on its bad inputs, as it must"
 
 ci-floorplan: floorplan place
 	CHECK_DEF=$(FLOORPLAN_DIR)/floorplan.def CHECK_STAGE=floorplan CHECK_UTILIZATION=$(CORE_UTILIZATION) \
@@ -40,6 +43,9 @@ ci-floorplan: floorplan place
 
 ci-slack: report
 	tclsh scripts/check_slack.tcl $(SUMMARY) signoff/pending placed
+
+ci-routed: route
+	tclsh scripts/check_slack.tcl $(ROUTE_DIR)/figures.txt signoff/pending routed
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DIR)/placed.def --out $(CI_DIR)/early

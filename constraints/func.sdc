@@ -77,13 +77,12 @@ set_output_delay {*}$fab_outside -max 625 [scan_ports scan_out 31 31]
 set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 31 31]
 
 # resets
-set_input_delay {*}$core_outside -max 347.2 [get_ports rst_core_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
-set_input_delay {*}$fab_outside -max 625 [get_ports rst_fab_n]
-set_input_delay {*}$fab_outside -min 0 [get_ports rst_fab_n]
-
-# The resets are asynchronous inputs that only their two-flop synchronizers read, so they are bounded
-# to one core period instead of being timed to a clock edge, and have no hold check.
+# The resets are asynchronous inputs that only their two-flop synchronizers read. No clock edge
+# launches them, so their input delay is zero against the ideal clock, and the bound counts from
+# the pin: each reaches its synchronizer within one core period, whatever the clock latency.
+# They have no hold check.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 set_max_delay 694.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 

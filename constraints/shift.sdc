@@ -48,7 +48,7 @@ set_output_delay {*}$fab_outside -max 4000 [scan_ports scan_out 31 31]
 set_output_delay {*}$fab_outside -min 0 [scan_ports scan_out 31 31]
 
 # pixel input and descriptor output
-set core_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser[*] pix_tlast desc_tready rst_core_n}]
+set core_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser[*] pix_tlast desc_tready}]
 set core_outputs [get_ports {pix_tready desc_tdata[*] desc_tvalid desc_tlast}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -57,17 +57,20 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # control port and display link
 set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
-    link_in_data[*] link_credit_in[*] rst_fab_n}]
+    link_in_data[*] link_credit_in[*]}]
 set fab_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] link_out_data[*] link_credit_out[*]}]
 set_input_delay {*}$fab_outside -max 4000 $fab_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 4000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
-# The resets are asynchronous inputs that only their two-flop synchronizers read, so they are bounded
-# to one core period instead of being timed to a clock edge, and have no hold check.
-set_max_delay 694.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+# resets
+# The tester holds both resets released while it shifts: a reset pulse would reach the
+# synchronizers' data inputs, which the scan multiplexers do not select in this mode. So the
+# resets are constant here, and func mode times and bounds them.
+set_case_analysis 1 [get_ports {rst_core_n rst_fab_n}]
+set_input_delay {*}$core_outside -max 4000 [get_ports {rst_core_n rst_fab_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_core_n rst_fab_n}]
 
 # clock domain crossings
 # Chains never mix the two clocks, and the functional paths between them end on synchronizers or on

@@ -26,6 +26,21 @@ close $report
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "route: $violations router violations, $antennas antenna violations"
 
+# signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "route: $unrouted unrouted nets"
+
 save_stage $stage_dir/routed
 
 # timing on extracted parasitics, after the database is written
@@ -37,3 +52,7 @@ foreach corner {ss ff} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_stage_figures detail_route $stage_dir/figures.txt
+set out [open $stage_dir/figures.txt a]
+puts $out "router violations $violations"
+puts $out "unrouted nets $unrouted"
+close $out

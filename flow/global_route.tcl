@@ -34,18 +34,10 @@ report_design_area
 write_stage_figures global_route $stage_dir/figures.txt
 
 # Detailed routing starts only from routes without overflow, which global_route ensures by
-# failing, and with setup within 30 ps of the target. The reset inputs are judged apart: their
-# bound of one core period less a 625 ps input delay is a matter of the constraints, which no
-# repair can change.
+# failing, and with setup within 30 ps of the target on every path, the reset inputs' bound too.
 set worst 1e30
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes ss] {
-    set start [get_property $path startpoint]
-    set slack [get_property $path slack]
-    if {[get_property $start is_port] && [get_full_name $start] in {rst_core_n rst_fab_n}} {
-        puts [format "global route: reset input %s has %.1f ps of setup slack" [get_full_name $start] $slack]
-    } elseif {$slack < $worst} {
-        set worst $slack
-    }
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -scenes ss] {
+    set worst [expr {min($worst, [get_property $path slack])}]
 }
 set setup_floor -30
 if {$worst < $setup_floor} {

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sailor_fde.v"
-def = "build/place/placed.def"
+def = "build/finish/final.def"
+gds = "build/gds/sailor_fde.gds"
 
 [[mode]]
 name = "func"
