@@ -150,3 +150,17 @@ clean:
 include ci.mk
 include tools/equiv.mk
 include tools/reset_x.mk
+include tools/scan.mk
+include handoff.mk
+include checks.mk
+
+# sign-off: every level from the RTL to the GDS, the project's own checks, then the sign-off
+# command, which records its figures in runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := checks ci-routed equiv reset-x scan-shift handoff-check
+
+.PHONY: signoff own-checks
+own-checks: $(OWN_CHECKS)
+
+signoff: flow own-checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -5,9 +5,10 @@ CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-slack ci-routed ci-self-test ci-equiv ci-reset
+.PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff
 
-ci: ci-self-test ci-function ci-flow ci-floorplan ci-slack ci-routed ci-early ci-equiv ci-reset
+ci: ci-self-test ci-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
+	ci-scan ci-handoff
 
 # bench, coverage and mutants on the RTL, and the lock and design checks
 ci-function:
@@ -29,18 +30,6 @@ ci-self-test:
 	if [ "$${status:-0}" != 1 ]; then cat $(CI_DIR).route_fault.log; echo "slack check passed a router violation"; exit 1; fi
 	@echo "slack check fails on its bad inputs, as it must"
 
-ci-floorplan: floorplan place
-	CHECK_DEF=$(FLOORPLAN_DIR)/floorplan.def CHECK_STAGE=floorplan CHECK_UTILIZATION=$(CORE_UTILIZATION) \
-		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|note|FLOORPLAN)'; \
-		test $${PIPESTATUS[0]} -eq 0
-	CHECK_DEF=$(PLACE_DIR)/placed.def CHECK_STAGE=placed CHECK_UTILIZATION=$(CORE_UTILIZATION) \
-		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(pass|FAIL|note|FLOORPLAN)'; \
-		test $${PIPESTATUS[0]} -eq 0
-	sed -E '0,/(fakeram_256x128 .*) (N|FN) ;/s//\1 S ;/' $(FLOORPLAN_DIR)/floorplan.def > $(CI_DIR).bad_floorplan.def
-	CHECK_DEF=$(CI_DIR).bad_floorplan.def CHECK_STAGE=floorplan CHECK_UTILIZATION=$(CORE_UTILIZATION) \
-		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(FAIL|FLOORPLAN)'; \
-		test $${PIPESTATUS[0]} -ne 0
-
 ci-slack: report
 	tclsh scripts/check_slack.tcl $(SUMMARY) signoff/pending placed
 
@@ -55,3 +44,9 @@ ci-equiv: equiv equiv-fault
 
 # four-state reset check, and its failing case
 ci-reset: reset-x reset-x-fault
+
+# scan shift through every chain, and its broken chain
+ci-scan: scan-shift scan-shift-fault
+
+# hand-off views and their port check
+ci-handoff: handoff handoff-check handoff-check-fault

@@ -166,6 +166,6 @@ DR20 come from a second reading of the plan, and DR21 from the first layout.
      - At LANES = 1 the core domain has 24,589 flops, so the planned 30 core
        chains would hold 820 flops each, over the limit of 800.
      - medium
-     - Chains 0 to 30 are on ``clk_core`` (793 flops each) and chain 31 holds
+     - Chains 0 to 30 are on ``clk_core`` (25 of 793 flops and 6 of 794) and chain 31 holds
        the 688 fabric flops.
      - floorplan check, chain item, on the stitched database

@@ -64,3 +64,60 @@ The static drop limit of 3% per rail is shared between the block and the
 top, because their drops add. The block's own share is given in the run
 records beside its figure, and the top must keep its grid within the rest.
 Every SRAM is taken at 2 mW.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``
+from the flow's final database, and ``make handoff-check`` checks them.
+
+.. table:: Hand-off views
+
+   ================================================  ==================================================
+   file                                              content
+   ================================================  ==================================================
+   ``sailor_fde.gds``                                layout merged with the cell layouts; the SRAM
+                                                     macros are empty cells, since the kit has no
+                                                     layout for them
+   ``sailor_fde.lef``                                abstract with the signal pins on the edges and
+                                                     VDD and VSS on the M8 and M9 straps; M1 to M9 are
+                                                     blocked over the whole die
+   ``sailor_fde_ss.lib``, ``sailor_fde_ff.lib``      timing models at SS (0.63 V, 100 C) and FF
+                                                     (0.77 V, 0 C), functional mode
+   ``sailor_fde.v``                                  netlist without tap, fill and decap cells
+   ``sailor_fde_physical.v``                         netlist with every cell and its supply connections
+   ``sailor_fde.spef``                               parasitics of the final layout
+   ``sailor_fde_func.sdc``, ``sailor_fde_shift.sdc``  constraints of each mode
+   ``sailor_fde_pins.csv``                           pin order
+   ================================================  ==================================================
+
+Each timing model is written in a session that loads only its own corner,
+because with both corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the top. The models are written from
+the functional constraints without their ``set_driving_cell`` lines, which
+would otherwise be counted into every arc, so the top's own drivers set the
+input slews. The flow has no typical corner, so no typical model is written.
+
+The models describe functional mode, in which ``scan_en`` is held at 0, so
+``scan_en`` and ``scan_out`` have no arcs, and ``ahb_htrans[0]``, which the
+block does not read, has none either. Scan timing at the top uses the
+netlist, the SPEF and the shift-mode SDC. The reset inputs have setup checks
+and no hold checks. The bounds between the two clocks lie inside the block
+and are not part of the models. The 70 ps clock slew limit at ``clk_core``
+and ``clk_fab`` is the top's to keep.
+
+The SDC files are written from the routed database after the block's
+constraints are read, so each port delay names the register whose clock
+arrival is nearest the mean, and the files source no other script. They carry
+the A0 values (5 ps hold uncertainty, 150 ps signal slew).
+
+The pin order file has one line for each signal port, with its direction,
+edge, layer and the centre of its pin shape in um. The edges are listed
+north, east, south and west, each from its west or south end.
+
+``make handoff-check`` fails unless every view exists and is not empty, the
+GDS and SPEF begin with their headers, each SDC creates a clock, and the LEF
+pins, the Liberty pins, the netlist ports and the pin order name the same
+ports. The physical netlist adds the LEF's supply pins.
+``make handoff-check-fault`` passes only if the check fails on a LEF that has
+lost ``pix_tvalid``.

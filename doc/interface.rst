@@ -87,7 +87,9 @@ Descriptor output
 A beat is taken in a cycle with ``desc_tvalid`` and ``desc_tready`` both 1.
 ``desc_tdata`` and ``desc_tlast`` hold while ``desc_tvalid`` is 1 and
 ``desc_tready`` is 0. ``desc_tready`` feeds only a skid register, so it may
-change in any cycle. Every record is exactly five beats.
+change in any cycle. Every record is exactly five beats. ``desc_tdata`` and
+``desc_tlast`` are 0 while ``desc_tvalid`` is 0, except in the one cycle after
+both resets together cut a beat, which keeps that beat's values.
 
 Order. Keypoint records of one octave leave in raster order of their
 positions (y, then x). The order between records of different octaves of

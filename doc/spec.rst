@@ -507,7 +507,7 @@ stops them when idle. Every gate's test enable is driven by ``scan_en``.
 
 Scan uses 32 chains of at most 800 flops. Chains 0 to 30 are on
 ``clk_core`` and chain 31 is on ``clk_fab``. At LANES = 1 the core domain has
-24,589 flops, which need 31 chains of at most 800 (793 each), and the fabric
+24,589 flops, which need 31 chains of at most 800 (25 of 793 flops and 6 of 794), and the fabric
 domain's 688 flops (the link's 584 and the control port's) fit one chain. No chain mixes clocks or ends on a synchronizer's first
 stage. Flops are swapped to scan flops after the floorplan and stitched by
 location after global placement. ``scan_out`` is gated with ``scan_en``, so
@@ -957,7 +957,10 @@ into the output register, whose flops drive ``desc_tdata``, ``desc_tlast`` and
 ``desc_tvalid`` directly (``desc_tvalid`` from a copy that drives the pin
 alone). ``desc_tready`` reaches only these two registers, their flags and the
 flop of the end-of-frame count pulse. An empty output register loads zeros,
-so ``desc_tdata`` is 0 while ``desc_tvalid`` is 0. When the last beat of an
+so ``desc_tdata`` is 0 while ``desc_tvalid`` is 0, with one exception. Both
+resets together clear only the valid flags, since the data flops carry no
+reset, so a beat that they cut stays on ``desc_tdata`` and ``desc_tlast`` for
+one cycle with ``desc_tvalid`` at 0 before zeros load. When the last beat of an
 end-of-frame record is taken, ``last_count_valid`` pulses one cycle later with
 the record count.
 
@@ -1029,8 +1032,15 @@ Sizes and margins
 
 The macro area is 15 x 1404.5 + 3 x 702.2 + 25 x 280.9 + 234.1 = 30,430 um2.
 The outline is a 3:2 rectangle, long side east-west, sized from the
-synthesized cell area at 62% starting utilization. The first estimate is
+synthesized cell area at 62% starting utilization. The first estimate was
 324 x 216 um.
+
+The RTL is frozen at commit 9a3503a. Its synthesized cells take 14,154 um2
+and the 28 macros of LANES = 1 take 25,936 um2, so 62% gives a core of
+311.42 x 207.36 um (64,576 um2, 62.08% starting utilization). The die adds
+2.16 um on every side and is 315.74 x 211.68 um (66,835 um2). Pins and macros
+are placed for this outline. After the freeze, an RTL change needs a reason
+from a report, a review or a failing test, given in its commit.
 
 The line buffers are 84 um tall and 16.72 um wide. Four facing pairs of
 octave-0 SRAMs with 6.5 um channels take 4 x (2 x 16.72 + 6.5) = 160 um along
@@ -1045,6 +1055,13 @@ cycles. The orientation and the table read add about 25, which leaves under
 
 The link's pin-to-stage paths have 1250 - 600 - 38 = 612 ps each, and the
 stage-to-stage path a full fabric cycle for the north-south run.
+
+Each clock tree has at most 50 ps of skew and 300 ps of insertion delay at
+the registers, at SS and FF. The skew is about 7% of the core period, and
+the tree is frozen for B0, so any more skew would go into hold repair. The
+top balances its clocks to the insertion delay. The SRAM clock pins are set
+10 ps ahead of the register mean (DR8), and the tree keeps them within 10 ps
+of that, so no macro clock may be more than 20 ps ahead.
 
 Reference model
 ---------------

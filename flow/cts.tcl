@@ -77,7 +77,7 @@ report_clock_tree $stage_dir/clock_built.txt
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold {*}$hold_repair_options
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_limits $repair_design_options
 detailed_placement
 check_placement -verbose
 

@@ -54,4 +54,6 @@ write_stage_figures final $stage_dir/figures.txt
 report_clock_tree $stage_dir/clock_final.txt
 report_checks -path_delay max -group_path_count 10 -scenes ss -fields {slew capacitance fanout} -digits 1 > $stage_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -scenes ff -digits 1 > $stage_dir/hold_paths.txt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes ss > $stage_dir/electrical.txt
+set_case_analysis 0 [get_ports scan_en]

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
-repair_design {*}$repair_design_options
+repair_limits $repair_design_options
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold {*}$hold_repair_options
 detailed_placement

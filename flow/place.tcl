@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 
 # design repair to the B0 slew target
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_limits $repair_design_options
 
 # legalization
 detailed_placement
@@ -26,7 +26,7 @@ improve_placement
 
 # The annealing lengthens some wires, so the repair runs once more on the legal placement.
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_limits $repair_design_options
 detailed_placement
 check_placement -verbose
 

@@ -81,6 +81,14 @@ proc load_design {database} {
     read_constraints func
 }
 
+# Case analysis holds scan_en at 0, and the timer then gives its buffer tree no slew at all, so
+# the repair runs with scan_en free. Sign-off holds the slew of every net, constant or not.
+proc repair_limits {options} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$options
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_stage {stem} {
     write_db $stem.odb
     write_def $stem.def

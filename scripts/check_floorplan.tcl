@@ -1,5 +1,5 @@
 # usage: openroad -exit scripts/check_floorplan.tcl
-# env: CHECK_DEF (placed or floorplan DEF), CHECK_STAGE (floorplan, placed or stitched),
+# env: CHECK_DEF (floorplan, placed, routed or final DEF), CHECK_STAGE (floorplan, placed, stitched or routed),
 #      CHECK_UTILIZATION (starting utilization in percent), PLATFORM_DIR
 
 set libraries_only 1
@@ -14,6 +14,9 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed stitched routed}} {
+    error "CHECK_STAGE must be floorplan, placed, stitched or routed, not '$stage'"
+}
 set failures 0
 
 proc result {item ok text} {
@@ -78,8 +81,8 @@ if {$stage eq "floorplan"} {
         [format "%.2f%% of the core (cells %.0f um2, macros %.0f um2), target %s%%" \
         $utilization $cell_area $macro_area $::env(CHECK_UTILIZATION)]
 } else {
-    puts [format "note  utilization: %.2f%% after placement repair (cells %.0f um2, macros %.0f um2)" \
-        $utilization $cell_area $macro_area]
+    puts [format "note  utilization: %.2f%% at the %s stage, not judged after the floorplan (cells %.0f um2, macros %.0f um2)" \
+        $utilization $stage $cell_area $macro_area]
 }
 
 # macros
@@ -150,30 +153,40 @@ foreach blockage [$block getBlockages] {
 result channels [expr {$soft > 0}] "$soft soft blockages over pin channels"
 
 # pins
-# Each interface has its edge and its stretch of that edge, as fractions of the edge length.
+# Each interface has its edge, its stretch of that edge in thirds from the west or south end, and
+# its number of bits.
 set pin_rules {
-    {^pix_}                 west  0.0   1.0
-    {^desc_}                east  0.0   1.0
-    {^ahb_}                 south 0.667 1.0
-    {^link_in_data}         north 0.333 0.667
-    {^link_credit_out}      north 0.333 0.667
-    {^link_out_data}        south 0.333 0.667
-    {^link_credit_in}       south 0.333 0.667
-    {^scan_}                south 0.0   0.333
-    {^(clk|rst)_}           south 0.333 0.667
+    {^pix_}                 west  0 3  68
+    {^desc_}                east  0 3  131
+    {^ahb_}                 south 2 3  88
+    {^link_in_data\[}       north 1 2  288
+    {^link_credit_out\[}    north 1 2  4
+    {^link_out_data\[}      south 1 2  288
+    {^link_credit_in\[}     south 1 2  4
+    {^scan_}                south 0 1  65
+    {^(clk|rst)_}           south 1 2  4
 }
+set die_left [$die xMin]
+set die_right [$die xMax]
+set die_bottom [$die yMin]
+set die_top [$die yMax]
+set reach [expr {round(1.0 * $dbu)}]
+set top_signal_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set misplaced {}
+set unplaced {}
 set unmatched {}
 set high_layer {}
+set found {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set rule {}
-    foreach {pattern edge from to} $pin_rules {
+    foreach {pattern edge from to bits} $pin_rules {
         if {[regexp $pattern $name]} {
             set rule [list $edge $from $to]
+            dict incr found $pattern
             break
         }
     }
@@ -182,61 +195,97 @@ foreach bterm [$block getBTerms] {
         continue
     }
     lassign $rule edge from to
+    if {$edge in {north south}} {
+        set low [expr {$die_left + $from * ($die_right - $die_left) / 3.0}]
+        set high [expr {$die_left + $to * ($die_right - $die_left) / 3.0}]
+    } else {
+        set low [expr {$die_bottom + $from * ($die_top - $die_bottom) / 3.0}]
+        set high [expr {$die_bottom + $to * ($die_top - $die_bottom) / 3.0}]
+    }
+    set boxes 0
     foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            continue
+        }
         foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {[scan $layer M%d level] == 1 && $level > 7} {
-                lappend high_layer "$name $layer"
+            incr boxes
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_signal_level} {
+                lappend high_layer "$name [$layer getName]"
             }
-            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
             switch $edge {
-                north { set on [expr {$y >= $die_height - 1.0}]; set along [expr {$x / $die_width}] }
-                south { set on [expr {$y <= 1.0}]; set along [expr {$x / $die_width}] }
-                west { set on [expr {$x <= 1.0}]; set along [expr {$y / $die_height}] }
-                east { set on [expr {$x >= $die_width - 1.0}]; set along [expr {$y / $die_height}] }
+                north { set on [expr {[$box yMax] >= $die_top - $reach}]; set start [$box xMin]; set stop [$box xMax] }
+                south { set on [expr {[$box yMin] <= $die_bottom + $reach}]; set start [$box xMin]; set stop [$box xMax] }
+                west { set on [expr {[$box xMin] <= $die_left + $reach}]; set start [$box yMin]; set stop [$box yMax] }
+                east { set on [expr {[$box xMax] >= $die_right - $reach}]; set start [$box yMin]; set stop [$box yMax] }
             }
-            if {!$on || $along < $from || $along > $to} {
-                lappend misplaced "$name ($edge [format %.3f $along])"
+            if {!$on || $start < $low || $stop > $high} {
+                lappend misplaced [format "%s (%s, %.2f to %.2f um along it, allowed %.2f to %.2f)" $name $edge \
+                    [um $start] [um $stop] [um $low] [um $high]]
             }
         }
     }
+    if {!$boxes} {
+        lappend unplaced $name
+    }
 }
-result pin_sides [expr {![llength $misplaced] && ![llength $unmatched]}] \
-    [expr {[llength $misplaced] || [llength $unmatched] ? "misplaced: [lrange $misplaced 0 9] unmatched: $unmatched" : "every port on its edge and in its stretch"}]
+set miscounted {}
+foreach {pattern edge from to bits} $pin_rules {
+    set count [expr {[dict exists $found $pattern] ? [dict get $found $pattern] : 0}]
+    if {$count != $bits} {
+        lappend miscounted "$pattern $count of $bits"
+    }
+}
+set pin_faults {}
+foreach {label list} [list misplaced $misplaced unplaced $unplaced "not in the port table" $unmatched \
+                          "wrong bit count" $miscounted] {
+    if {[llength $list]} {
+        lappend pin_faults "$label ([llength $list]): [join [lrange $list 0 9] {, }]"
+    }
+}
+result pin_sides [expr {![llength $pin_faults]}] \
+    [expr {[llength $pin_faults] ? [join $pin_faults {; }] : "[tcl::mathop::+ {*}[dict values $found]] ports on their edges and in their stretches, link pins in the middle third"}]
 
 # routing layers
-set settings [open flow/setup.tcl]
-set text [read $settings]
-close $settings
-set top_layers [regexp -all -inline {set_routing_layers -signal M\d+-M(\d+)} $text]
-set layer_ok [expr {[llength $top_layers] > 0}]
-foreach {match level} $top_layers {
-    if {$level != 7} {
+# The flow's settings and the pins are held to M7 here. The wires of a routed database are left
+# to the sign-off routing check, whose locked top layer is M7.
+set layer_ok 1
+set settings {}
+foreach {file pattern} {
+    flow/setup.tcl {set_routing_layers -signal M\d+-M(\d+)}
+    flow/detail_route.tcl {-top_routing_layer M(\d+)}
+} {
+    set handle [open $file]
+    set matches [regexp -all -inline -- $pattern [read $handle]]
+    close $handle
+    if {![llength $matches]} {
         set layer_ok 0
+        lappend settings "$file: no setting"
     }
-}
-set wires_high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getGeometry] {
-        if {[scan [[$shape getTechLayer] getName] M%d level] == 1 && $level > 7} {
-            incr wires_high
+    foreach {match level} $matches {
+        lappend settings "$file: M$level"
+        if {$level != 7} {
+            set layer_ok 0
         }
     }
 }
-result routing_layers [expr {$layer_ok && !$wires_high && ![llength $high_layer]}] \
-    "flow settings top signal layer M7: [expr {$layer_ok ? "yes" : "no"}], signal wires above M7: $wires_high, pins above M7: [llength $high_layer]"
+result routing_layers [expr {$layer_ok && ![llength $high_layer]}] \
+    "flow settings [join $settings {, }]; pins above M7: [llength $high_layer][expr {[llength $high_layer] ? " ([lrange $high_layer 0 9])" : ""}]"
+
+# A routed stage without a single signal wire was read from the wrong file.
+if {$stage eq "routed"} {
+    set routed_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            incr routed_nets
+        }
+    }
+    result routed_input [expr {$routed_nets > 0}] "$routed_nets signal nets with wires"
+}
 
 # scan
 result scan_flops [expr {$flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $flops plain flops left"
-if {$stage eq "stitched"} {
+if {$stage in {stitched routed}} {
     # Repair puts buffers and inverter pairs into the chains, so each net is followed through
     # buffers and inverters to the scan inputs and gates that it reaches without inversion.
     proc chain_loads {net} {
@@ -333,11 +382,21 @@ if {$stage eq "stitched"} {
         }
     }
     set lengths [lmap {chain figures} $chains { lindex $figures 0 }]
-    result chains [expr {[llength $chains] == 64 && ![llength $long] && ![llength $empty] && ![llength $open]}] \
-        "[expr {[llength $chains] / 2}] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
-        over 800 flops: $long, empty: $empty, not ending on their own scan_out: $open"
+    set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
+    set chain_faults {}
+    foreach {label list} [list "over 800 flops" $long empty $empty "not ending on their own scan_out" $open] {
+        if {[llength $list]} {
+            lappend chain_faults "$label: $list"
+        }
+    }
+    if {$chained != $scan_flops} {
+        lappend chain_faults "[expr {$scan_flops - $chained}] scan flops in no chain"
+    }
+    set range [expr {[llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "no"}]
+    result chains [expr {[llength $chains] == 64 && ![llength $chain_faults]}] \
+        "[expr {[llength $chains] / 2}] chains of $range flops, $chained flops in all[expr {[llength $chain_faults] ? "; [join $chain_faults {; }]" : ""}]"
 } else {
-    puts "note  chains: not judged at the $stage stage, because the chains are stitched after global placement"
+    puts "note  chains: judged at the stitched and routed stages only"
 }
 
 if {$failures} {

@@ -41,3 +41,30 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
 reason = "each reset pin is an asynchronous input that only its own two-flop synchronizer reads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request", "u_ahb_regs.acknowledge"]
+reason = "the four-phase handshake of a core-register access, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.tree_leaf[9]", "u_fab_reset.tree_leaf[1]"]
+reason = "the flag of each domain's reset tree, which the other domain reads through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.bundle_address", "u_ahb_regs.bundle_wdata", "u_ahb_regs.bundle_write"]
+to = ["u_ahb_regs.captured_address", "u_ahb_regs.captured_wdata", "u_ahb_regs.captured_write"]
+reason = "the access bundle is held from before the request rises until the acknowledge falls, and the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.response_data", "u_ahb_regs.response_error"]
+to = ["u_ahb_regs.hrdata_q", "u_ahb_regs.hreadyout_q", "u_ahb_regs.hresp_q"]
+reason = "the core holds its response from before the acknowledge rises until the request falls, and the slave takes it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a slave of single-word registers treats SEQ as NONSEQ, and BUSY and IDLE alike, so only HTRANS[1] decides whether a transfer starts"
