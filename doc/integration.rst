@@ -73,23 +73,23 @@ from the flow's final database, and ``make handoff-check`` checks them.
 
 .. table:: Hand-off views
 
-   ================================================  ==================================================
-   file                                              content
-   ================================================  ==================================================
-   ``sailor_fde.gds``                                layout merged with the cell layouts; the SRAM
-                                                     macros are empty cells, since the kit has no
-                                                     layout for them
-   ``sailor_fde.lef``                                abstract with the signal pins on the edges and
-                                                     VDD and VSS on the M8 and M9 straps; M1 to M9 are
-                                                     blocked over the whole die
-   ``sailor_fde_ss.lib``, ``sailor_fde_ff.lib``      timing models at SS (0.63 V, 100 C) and FF
-                                                     (0.77 V, 0 C), functional mode
-   ``sailor_fde.v``                                  netlist without tap, fill and decap cells
-   ``sailor_fde_physical.v``                         netlist with every cell and its supply connections
-   ``sailor_fde.spef``                               parasitics of the final layout
-   ``sailor_fde_func.sdc``, ``sailor_fde_shift.sdc``  constraints of each mode
-   ``sailor_fde_pins.csv``                           pin order
-   ================================================  ==================================================
+   ==================================================  ==================================================
+   file                                                content
+   ==================================================  ==================================================
+   ``sailor_fde.gds``                                  layout merged with the cell layouts; the SRAM
+                                                       macros are empty cells, since the kit has no
+                                                       layout for them
+   ``sailor_fde.lef``                                  abstract with the signal pins on the edges and
+                                                       VDD and VSS on the M8 and M9 straps; M1 to M9 are
+                                                       blocked over the whole die
+   ``sailor_fde_ss.lib``, ``sailor_fde_ff.lib``        timing models at SS (0.63 V, 100 C) and FF
+                                                       (0.77 V, 0 C), functional mode
+   ``sailor_fde.v``                                    netlist without tap, fill and decap cells
+   ``sailor_fde_physical.v``                           netlist with every cell and its supply connections
+   ``sailor_fde.spef``                                 parasitics of the final layout
+   ``sailor_fde_func.sdc``, ``sailor_fde_shift.sdc``   constraints of each mode
+   ``sailor_fde_pins.csv``                             pin order
+   ==================================================  ==================================================
 
 Each timing model is written in a session that loads only its own corner,
 because with both corners loaded the fast model would take the slow

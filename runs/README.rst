@@ -3,7 +3,8 @@ Runs
 
 Each row is a run of the flow that decided something. Setup is at the SS
 corner with 5% OCV and the full uncertainties, hold at the FF corner. The
-records beside this table give the reports' lines and the reasons.
+records beside this table give the reports' lines and the reasons. The
+sign-off rows give the worst setup slack over both clocks, in the core column.
 
 .. table:: Runs
 
@@ -19,4 +20,9 @@ records beside this table give the reports' lines and the reasons.
    route-7534d49        7534d49     detailed     24.6 / 281.2   0            3.4 / 4.6     0         0      19,822 um2, 128,600 cells;
                                     route        ps, resets                  ps                             reset inputs -226.6 ps
                                                  apart
+   signoff-5aa6775      5aa6775     whole        29.9 / -       0            9.0 ps        0         0      19,676 um2, 127,911 cells;
+                                    sign-off     ps                                                         FAIL: slew, IR 7.9%,
+                                                                                                            crossings, unread input
+   signoff-aa7d374      aa7d374     whole        36.2 / -       0            6.5 ps        0         0      19,480 um2, 125,043 cells;
+                                    sign-off     ps                                                         SIGNOFF PASS, IR 1.80%
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
