@@ -65,6 +65,8 @@ check-floorplan-fault: $(call built,FLOORPLAN_DEF,$(FLOORPLAN_DB))
 	$(call expect_fault,floorplan_pin_moved,$(call floorplan_env,$(CHECK_DIR)/floorplan_pin_moved.def,floorplan),scripts/check_floorplan.tcl,pin_sides)
 	@sed 's/link_in_data\[5\]/link_spare[5]/g' $(FLOORPLAN_DEF) > $(CHECK_DIR)/floorplan_pin_renamed.def
 	$(call expect_fault,floorplan_pin_renamed,$(call floorplan_env,$(CHECK_DIR)/floorplan_pin_renamed.def,floorplan),scripts/check_floorplan.tcl,pin_sides)
+	@sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 315740 211680 ) ;/' $(FLOORPLAN_DEF) > $(CHECK_DIR)/floorplan_outline.def
+	$(call expect_fault,floorplan_outline,$(call floorplan_env,$(CHECK_DIR)/floorplan_outline.def,floorplan),scripts/check_floorplan.tcl,outline)
 	$(call expect_fault,floorplan_utilization,CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan CHECK_UTILIZATION=70,scripts/check_floorplan.tcl,utilization)
 
 # placement and scan chains

@@ -9,7 +9,9 @@ beyond the interface description (Sailor-FDE interface).
 Placement and pins
 ------------------
 
-The outline is a 3:2 rectangle with the long side east-west. Signals use M1
+The die is 316.71 x 211.14 um (66,870 um2), exactly 3:2 with the long side
+east-west, and this is the outline in the LEF (SIZE). The core inside it is
+312.39 x 206.82 um, 2.16 um from every edge. Signals use M1
 to M7 inside the block, and the block's pins are on M4 (west and east edges)
 and M5 (north and south edges). The supply pins are the M8 and M9 straps of
 VDD and VSS.

@@ -25,19 +25,38 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {3.0 / 2.0}]
 set core_space 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_width / $aspect / (2 * $row_height))}]
-set die_width [expr {$core_width + 2 * $core_space}]
+
+# The die, which is what the top level places, is exactly 3:2. With a 2.16 um margin every even
+# row count gives a core width on the site grid, so the row count alone sets the utilization.
+set rows [expr {2 * round(sqrt($core_area / 1.5) / (2 * $row_height))}]
+set best_rows $rows
+foreach candidate [list [expr {$rows - 2}] $rows [expr {$rows + 2}]] {
+    set height [expr {$candidate * $row_height}]
+    set width [expr {1.5 * ($height + 2 * $core_space) - 2 * $core_space}]
+    set best_height [expr {$best_rows * $row_height}]
+    set best_width [expr {1.5 * ($best_height + 2 * $core_space) - 2 * $core_space}]
+    if {abs($width * $height - $core_area) < abs($best_width * $best_height - $core_area)} {
+        set best_rows $candidate
+    }
+}
+set core_height [expr {$best_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_space}]
+set die_width [expr {1.5 * $die_height}]
+set core_width [expr {$die_width - 2 * $core_space}]
+set sites [expr {$core_width / $site_width}]
+if {abs($sites - round($sites)) > 1e-6} {
+    error "floorplan: a core width of $core_width um is off the site grid"
+}
+set core_width [expr {round($sites) * $site_width}]
 set core_left $core_space
 set core_bottom $core_space
 set core_right [expr {$core_space + $core_width}]
 set core_top [expr {$core_space + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, %d rows, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $best_rows $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -133,7 +152,11 @@ foreach entry $line_buffers {
 set west_end [expr {$core_left + 4 * $buffer_pair}]
 
 # regions
-set east_start [expr {$core_left + 2.0 * $core_width / 3.0}]
+# The east region starts near two thirds of the core width, on the 10.8 um step of the upper
+# straps and at the offset from it that routed clean. The facing pin rows of the lane banks are
+# sensitive to where they fall against the straps and tracks: a start 0.65 um further east left
+# 400 spacing faults at two faces that the router could not clear.
+set east_start [expr {$core_left + 10.8 * floor(2.0 * $core_width / 3.0 / 10.8) + 2.4133}]
 if {$east_start < $west_end + $queue_width + 2 * $channel} {
     error "floorplan: the core is too narrow for the link band"
 }

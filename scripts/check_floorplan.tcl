@@ -41,9 +41,12 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+# The die is exactly 3:2: its width is within one site of one and a half times its height.
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - 1.5) <= 0.015}] \
-    [format "die %.2f x %.2f um, ratio %.3f, long side east-west" $die_width $die_height $ratio]
+set excess [expr {$die_width - 1.5 * $die_height}]
+result outline [expr {abs($excess) <= $site_width + 1e-6}] \
+    [format "die %.2f x %.2f um, ratio %.4f, width %.3f um from 3:2, long side east-west" \
+        $die_width $die_height $ratio $excess]
 
 # starting utilization
 # Scan flops count at the area of the plain flop that they replaced, so that the figure is the one

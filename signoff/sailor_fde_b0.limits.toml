@@ -80,3 +80,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_descriptor_interval"   # worst lane's mean start-to-start cycles on the dense-texture workload
 max = 96
+
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze: 3:2 die, long side east-west, 62% starting utilization
+max = 67213
