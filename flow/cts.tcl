@@ -4,11 +4,28 @@ source flow/figures.tcl
 
 set stage_dir $::env(STAGE_DIR)
 load_design $::env(PLACED_DB)
-set cts_options {}
+# The tree is built of the stronger SLVT buffers alone and balanced to 40 ps, which leaves 10 ps of
+# the skew limit to routing. With the default list, rich in BUFx2, and no skew aim, the deepest
+# registers, behind a unit gate and a bank gate, were reached at 305 ps at SS, over the 300 ps of
+# the specification.
+set cts_options [list -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40]
 set setup_repair_options {}
 set hold_repair_options {}
 set repair_design_options {}
 run_hook cts_settings
+
+# The clock gates enter the tree in their SLVT flavour, since two levels of them lie on its deepest
+# branches. The repair after the tree may size them back where slack allows.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_L$} $master -> size]} {
+        replace_cell [get_cells [$inst getName]] ${size}_ASAP7_75t_SL
+        incr swapped
+    }
+}
+puts "clock gates: $swapped to SLVT"
 
 # clock trees
 # The tree aims 10 ps under the 70 ps clock slew limit, which the routed wires take up.
