@@ -8,3 +8,9 @@ set hold_repair_options {-hold_margin 4 -hold_missed_only}
 
 # A detailed route that does not converge stops after an hour with its violations reported.
 set detail_route_options {-droute_time_limit 3600}
+
+# The dont_use list bars the kit's delay cells (HB1xp67 to HB4xp67) with every weak cell, and hold
+# repair then stacks two to six buffers on an end. They serve hold repair alone, where one of them
+# does the work of several buffers.
+unset_dont_use {HB*}
+set_hold_only {HB*}
