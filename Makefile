@@ -52,6 +52,9 @@ endef
 
 FLOW_SETUP := flow/setup.tcl tools/tools.mk
 
+# A0's stages read every hook but the ECO's, so that a change to B0 leaves A0 as it is.
+A0_HOOKS := $(filter-out tools/hooks/eco_settings.tcl,$(wildcard tools/hooks/*.tcl))
+
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl $(FLOW_SETUP),$(PARAMETERS) $(SYNTH_CLOCK_GATE))
 
@@ -67,7 +70,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256 $(NETLIST)
 		$(call pnr_command,flow/floorplan.tcl))
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl flow/scan.tcl $(wildcard tools/hooks/*.tcl) $(FLOW_SETUP),$(PLACE_DENSITY))
+	$(call stamp,$(FLOORPLAN_DB) $(FUNC_SDC) flow/place.tcl flow/scan.tcl $(A0_HOOKS) $(FLOW_SETUP),$(PLACE_DENSITY))
 
 $(PLACED_DB): $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DB)
 	$(call timed,place,$(PLACE_DENSITY)% density,\
@@ -86,6 +89,14 @@ $(SUMMARY): $(REPORT_DIR)/inputs.sha256 $(PLACED_DB)
 	@QT_QPA_PLATFORM=offscreen DEF=$*.def IMAGE=$@ $(OPENROAD) -exit flow/picture.tcl > $*.picture.log 2>&1 \
 		|| { tail -20 $*.picture.log; exit 1; }
 
+# the README's picture: cells coloured by unit, the macros and the link band, without wires
+.PHONY: layout-picture
+layout-picture: $(BUILD_DIR)/finish/layout.png
+
+$(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/final.odb flow/layout_picture.py
+	@$(PYTHON_EXE) flow/layout_picture.py $(@D)/gds_inputs.txt $(@D)/final.def $@ > $(@D)/layout.picture.log 2>&1 \
+		|| { tail -20 $(@D)/layout.picture.log; exit 1; }
+
 # clock trees, routing and the final views
 CTS_DIR := $(BUILD_DIR)/cts
 GLOBAL_ROUTE_DIR := $(BUILD_DIR)/global_route
@@ -100,7 +111,7 @@ FINAL_DB := $(FINISH_DIR)/final.odb
 GDS := $(GDS_DIR)/$(DESIGN).gds
 PYTHON_EXE ?= python3
 
-LAYOUT_SETUP := $(FLOW_SETUP) flow/figures.tcl flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)
+LAYOUT_SETUP := $(FLOW_SETUP) flow/figures.tcl flow/clock_report.tcl $(A0_HOOKS)
 
 .PHONY: cts route finish flow
 
@@ -150,9 +161,11 @@ clean:
 include ci.mk
 include tools/equiv.mk
 include tools/reset_x.mk
+include tools/reset_crossing.mk
 include tools/scan.mk
 include handoff.mk
 include checks.mk
+include eco.mk
 
 # sign-off: every level from the RTL to the GDS, the project's own checks, then the sign-off
 # command, which records its figures in runs/signoff.csv

@@ -5,10 +5,11 @@ CI_DIR := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
-.PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff
+.PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff ci-eco \
+	ci-reset-crossing
 
 ci: ci-self-test ci-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
-	ci-scan ci-handoff
+	ci-reset-crossing ci-scan ci-handoff ci-eco
 
 # bench, coverage and mutants on the RTL, and the lock and design checks
 ci-function:
@@ -45,8 +46,19 @@ ci-equiv: equiv equiv-fault
 # four-state reset check, and its failing case
 ci-reset: reset-x reset-x-fault
 
+# resets against a control-port access, and the broken copies of the crossing
+ci-reset-crossing: reset-crossing reset-crossing-fault
+
 # scan shift through every chain, and its broken chain
 ci-scan: scan-shift scan-shift-fault
 
 # hand-off views and their port check
 ci-handoff: handoff handoff-check handoff-check-fault
+
+# B0: the ECO with its own checks, its slack in both modes, and the early sign-off of its layout
+# The func figures are judged as a routed stage, which also holds router violations and unrouted
+# nets to none.
+ci-eco: eco check-eco check-eco-fault
+	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures.txt signoff/pending routed
+	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures_shift.txt signoff/pending b0_shift
+	$(SIGNOFF) run signoff/sailor_fde_b0.toml --early $(B0_FINAL_DEF) --out $(CI_DIR)/early_b0
