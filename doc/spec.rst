@@ -935,6 +935,31 @@ transfer sampled 3 fabric cycles later is served. After its reset the core
 takes a request only once it has seen the request low, so a request still
 high when the core leaves reset is ignored until it falls.
 
+Two of these safeguards have no case at the minimum reset lengths. The reset
+crossing simulation (``make reset-crossing``) starts each reset alone and both
+together in every core and fabric cycle of a register read and write, and it
+passes with either safeguard removed (``make reset-crossing-fault``).
+
+A request can be high when the core leaves reset only if the core's internal
+reset ends before the core has seen the request fall. Whether the request rose
+before or after the flag, it falls at the third fabric edge after the flag
+rises (2 synchronizer cycles and 1 to drop it), and the core's synchronizer
+shows it low 2 core edges later. The core therefore sees the request low at
+most 7 core edges (4.86 ns) after the flag rose. The core's internal reset
+lasts as many core cycles as the pin is low, at least 16, so it ends at least
+9 core cycles after that, and the test for a request still high never acts.
+It would act only for a core reset shorter than 7 core cycles.
+
+The bundle's gate matters only if a fabric reset could reload the bundle from
+a bus that has moved on while the core has yet to capture it. The core
+captures the bundle at the third core edge after the request rises, at most
+2.08 ns later. A fabric reset aborts the transfer at the first fabric edge
+after the request rises at the earliest, and its ERROR response ends at the
+third, so the next address and write data could reach a gate that took the
+reset only at the fourth fabric edge, 5 ns after the request rose. This bound
+comes from the phase of the handshake and holds for any reset length, since
+the core never captures a request that was high when it left reset.
+
 Output stage
 ~~~~~~~~~~~~
 
@@ -1036,11 +1061,25 @@ synthesized cell area at 62% starting utilization. The first estimate was
 324 x 216 um.
 
 The RTL is frozen at commit 9a3503a. Its synthesized cells take 14,154 um2
-and the 28 macros of LANES = 1 take 25,936 um2, so 62% gives a core of
-311.42 x 207.36 um (64,576 um2, 62.08% starting utilization). The die adds
-2.16 um on every side and is 315.74 x 211.68 um (66,835 um2). Pins and macros
-are placed for this outline. After the freeze, an RTL change needs a reason
-from a report, a review or a failing test, given in its commit.
+and the 28 macros of LANES = 1 take 25,936 um2. The top level places the die,
+so the die is the 3:2 rectangle. With 2.16 um between die and core on every
+side, every even number of rows gives a die and a core on the site and row
+grid, and 766 rows come nearest to 62%:
+
+.. table:: Outline
+
+   ========  ==================  ==========  ================
+   item      size                area        width / height
+   ========  ==================  ==========  ================
+   die       316.71 x 211.14 um  66,870 um2  1.500
+   core      312.39 x 206.82 um  64,609 um2  1.510
+   ========  ==================  ==========  ================
+
+The starting utilization is 62.05%. The outline first frozen made the core 3:2 (311.42 x 207.36 um), which left
+the die at 315.74 x 211.68 um, a ratio of 1.492. It was corrected before any
+view was handed over. Pins and macros are placed for this outline. After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
 
 The line buffers are 84 um tall and 16.72 um wide. Four facing pairs of
 octave-0 SRAMs with 6.5 um channels take 4 x (2 x 16.72 + 6.5) = 160 um along
