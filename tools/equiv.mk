@@ -1,16 +1,16 @@
 EQCHECK ?= eqcheck
 EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_BUDGET ?= 1200
-EQUIV_LAST_DB ?= $(PLACED_DB)
+EQUIV_LAST_DB ?= $(ROUTED_DB)
 
 # Every synthesis run keeps its inner stages and hints, because the proof needs those of the run
 # that wrote the netlist.
 EQUIV_STAGES := $(SYNTH_DIR)/stages
 export SYNTH_STAGES = $(abspath $(EQUIV_STAGES))
 
-.PHONY: equiv equiv-synth equiv-place equiv-fault
+.PHONY: equiv equiv-synth equiv-routed equiv-b0 equiv-fault
 
-equiv: equiv-synth equiv-place
+equiv: equiv-synth equiv-routed
 
 # libraries of the synthesis run, from the flow's own lists
 equiv_liberty = $$(printf 'set libraries_only 1\nsource flow/setup.tcl\nputs [concat $$liberty(ss) $$macro_liberty]\n' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
@@ -72,14 +72,21 @@ endef
 equiv-synth: $(EQUIV_DIR)/reference/ref.v $(NETLIST)
 	$(call equiv_job,synth,$(NETLIST))
 
-# placed netlist without taps and fill
-equiv-place: $(EQUIV_DIR)/reference/ref.v $(EQUIV_LAST_DB) | equiv-synth
+# layout netlists without taps and fill: A0's last stage, and B0's final database
+# equiv_netlist(database, netlist)
+define equiv_netlist
 	@mkdir -p $(EQUIV_DIR)/netlist
-	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' \
-		$(EQUIV_LAST_DB) $(EQUIV_DIR)/netlist/last.v > $(EQUIV_DIR)/netlist/write.tcl
-	@$(LAYPNR) -exit $(EQUIV_DIR)/netlist/write.tcl > $(EQUIV_DIR)/netlist/write.log 2>&1 \
-		|| { tail -20 $(EQUIV_DIR)/netlist/write.log; exit 1; }
-	$(call equiv_job,place,$(EQUIV_DIR)/netlist/last.v)
+	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $(1) $(2) > $(2).tcl
+	@$(LAYPNR) -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+equiv-routed: $(EQUIV_DIR)/reference/ref.v $(EQUIV_LAST_DB) | equiv-synth
+	$(call equiv_netlist,$(EQUIV_LAST_DB),$(EQUIV_DIR)/netlist/last.v)
+	$(call equiv_job,routed,$(EQUIV_DIR)/netlist/last.v)
+
+equiv-b0: $(EQUIV_DIR)/reference/ref.v $(B0_FINAL_DB) | equiv-synth
+	$(call equiv_netlist,$(B0_FINAL_DB),$(EQUIV_DIR)/netlist/b0.v)
+	$(call equiv_job,b0,$(EQUIV_DIR)/netlist/b0.v)
 
 # The check must fail on a netlist whose link_out_data[0] and link_out_data[1] are exchanged, with exit 1.
 equiv-fault: $(EQUIV_DIR)/reference/ref.v $(NETLIST)
