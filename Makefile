@@ -159,21 +159,24 @@ clean:
 		$(CTS_DIR) $(GLOBAL_ROUTE_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(GDS_DIR)
 
 include ci.mk
-include tools/equiv.mk
 include tools/reset_x.mk
 include tools/reset_crossing.mk
 include tools/scan.mk
 include handoff.mk
 include checks.mk
 include eco.mk
+include tools/equiv.mk
 
-# sign-off: every level from the RTL to the GDS, the project's own checks, then the sign-off
-# command, which records its figures in runs/signoff.csv
+# sign-off: both revisions from the RTL to the GDS (A0's flow, then the ECO), the project's own
+# checks on both, then the whole sign-off of A0 and of B0, one after the other, each of which
+# records its figures in runs/signoff.csv
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := checks ci-routed equiv reset-x scan-shift handoff-check
+B0_CONFIG := signoff/sailor_fde_b0.toml
+OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing scan-shift check-eco equiv-b0 handoff-check
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: flow own-checks
+signoff: flow eco own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -17,9 +17,6 @@ ci-function:
 
 ci-flow: report route
 
-# the last netlist of the flow is the routed one
-EQUIV_LAST_DB = $(ROUTED_DB)
-
 # the own checks fail on their bad inputs first
 ci-self-test:
 	@mkdir -p $(CI_DIR)
@@ -55,10 +52,11 @@ ci-scan: scan-shift scan-shift-fault
 # hand-off views and their port check
 ci-handoff: handoff handoff-check handoff-check-fault
 
-# B0: the ECO with its own checks, its slack in both modes, and the early sign-off of its layout
+# B0: the ECO with its own checks, the proof of its netlist against the RTL, its slack in both
+# modes, and the early sign-off of its layout
 # The func figures are judged as a routed stage, which also holds router violations and unrouted
 # nets to none.
-ci-eco: eco check-eco check-eco-fault
+ci-eco: eco check-eco check-eco-fault equiv-b0
 	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures.txt signoff/pending routed
 	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures_shift.txt signoff/pending b0_shift
 	$(SIGNOFF) run signoff/sailor_fde_b0.toml --early $(B0_FINAL_DEF) --out $(CI_DIR)/early_b0
