@@ -1,49 +1,52 @@
-# views for the top level, from the final database
+# views for the top level, each revision from its own final database
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_REVISIONS := a0 b0
 HANDOFF_CORNERS := ss ff
-HANDOFF_STEM := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_MODES := func shift
 
-HANDOFF_ABSTRACT := $(HANDOFF_STEM).lef $(HANDOFF_STEM)_pins.csv $(HANDOFF_STEM)_physical.v
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib)
-HANDOFF_SDCS := $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).v $(HANDOFF_STEM).spef \
-	$(HANDOFF_ABSTRACT) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+# final views of each revision
+# eco.mk is read after this file, so B0's paths are spelled out here, and the handoff target
+# compares them with eco.mk's own names.
+HANDOFF_SOURCE_a0 := $(FINISH_DIR)
+HANDOFF_DB_a0 := $(FINAL_DB)
+HANDOFF_GDS_a0 := $(GDS)
+HANDOFF_SOURCE_b0 := $(BUILD_DIR)/b0/eco
+HANDOFF_DB_b0 := $(HANDOFF_SOURCE_b0)/final.odb
+HANDOFF_GDS_b0 := $(BUILD_DIR)/b0/gds/$(DESIGN).gds
+
+# hold uncertainty and signal slew limit in ps, as each revision's sign-off configuration sets them
+# for the SDC
+HANDOFF_MARGINS_a0 := 5 150
+HANDOFF_MARGINS_b0 := 10 110
+
+handoff_stem = $(HANDOFF_DIR)/$(1)/$(DESIGN)
+handoff_abstract = $(addprefix $(call handoff_stem,$(1)),.lef _pins.csv _physical.v)
+handoff_models = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1))_$(corner).lib)
+handoff_parasitics = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1))_$(corner).spef)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(call handoff_stem,$(1))_$(mode).sdc)
+handoff_views = $(addprefix $(call handoff_stem,$(1)),.gds .v) $(call handoff_abstract,$(1)) \
+	$(call handoff_models,$(1)) $(call handoff_parasitics,$(1)) $(call handoff_sdcs,$(1))
+handoff_margins = HOLD_UNCERTAINTY=$(word 1,$(HANDOFF_MARGINS_$(1))) MAX_TRANSITION=$(word 2,$(HANDOFF_MARGINS_$(1)))
+
+HANDOFF_VIEWS := $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_views,$(revision)))
 
 .PHONY: handoff handoff-check handoff-check-fault
 
 handoff: $(HANDOFF_VIEWS)
+	@test "$(HANDOFF_DB_b0) $(HANDOFF_GDS_b0)" = "$(B0_FINAL_DB) $(B0_GDS)" \
+		|| { echo "handoff: B0's views are $(B0_FINAL_DB) and $(B0_GDS) in eco.mk"; exit 1; }
 
 # handoff_session(name, script, settings, views): a failed session leaves none of its views behind
 define handoff_session
-	@mkdir -p $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_WORK) $(@D)
 	@echo "handoff: $(1)"
 	@start=$$(date +%s); \
 	( $(3) $(call pnr_command,$(2)) ) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(or $(4),$@); exit 1; }; \
 	echo "handoff: $(1) $$(( $$(date +%s) - start )) s"
 endef
-
-# copies of the flow's own views
-$(HANDOFF_STEM).gds: $(GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_STEM).v $(HANDOFF_STEM).spef: $(HANDOFF_STEM)%: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(FINISH_DIR)/$(DESIGN)$* $@
-
-# LEF abstract, pin order and the netlist with physical cells
-$(HANDOFF_ABSTRACT) &: $(FINAL_DB) flow/handoff_abstract.tcl
-	$(call handoff_session,abstract,flow/handoff_abstract.tcl,\
-		FINAL_DB=$(FINAL_DB) LEF=$(HANDOFF_STEM).lef PINS=$(HANDOFF_STEM)_pins.csv \
-		PHYSICAL_NETLIST=$(HANDOFF_STEM)_physical.v,$(HANDOFF_ABSTRACT))
-
-# constraints of each mode, resolved on the routed tree
-$(HANDOFF_SDCS): $(HANDOFF_STEM)_%.sdc: $(FINAL_DB) constraints/%.sdc flow/handoff_sdc.tcl $(FLOW_SETUP)
-	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,\
-		FINAL_DB=$(FINAL_DB) SPEF=$(FINISH_DIR)/$(DESIGN).spef MODE=$* SDC=$@)
 
 # The timing models take the functional constraints without their set_driving_cell lines, which
 # the top replaces with its own drivers.
@@ -55,28 +58,77 @@ $(HANDOFF_VIEW_SDC): $(FUNC_SDC)
 	@if grep -n set_driving_cell $@.new; then echo "handoff: set_driving_cell is left in $@.new"; exit 1; fi
 	@mv $@.new $@
 
-$(HANDOFF_MODELS): $(HANDOFF_STEM)_%.lib: $(FINAL_DB) $(HANDOFF_VIEW_SDC) flow/handoff_model.tcl $(FLOW_SETUP)
-	$(call handoff_session,model_$*,flow/handoff_model.tcl,\
-		DESIGN=$(DESIGN) CORNER=$* FINAL_DB=$(FINAL_DB) SPEF=$(FINISH_DIR)/$(DESIGN).spef \
-		VIEW_SDC=$(HANDOFF_VIEW_SDC) LIBERTY=$@)
+# handoff_rules(revision)
+define handoff_rules
 
-# the views exist, and agree on the ports
-handoff_check = tclsh scripts/check_handoff.tcl $(DESIGN) -lef $(1) \
-	$(foreach model,$(HANDOFF_MODELS),-liberty $(model)) -netlist $(HANDOFF_STEM).v \
-	-physical $(HANDOFF_STEM)_physical.v -pins $(HANDOFF_STEM)_pins.csv -gds $(HANDOFF_STEM).gds \
-	-spef $(HANDOFF_STEM).spef $(foreach sdc,$(HANDOFF_SDCS),-sdc $(sdc))
+# copies of the flow's own views
+$(call handoff_stem,$(1)).gds: $(HANDOFF_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call handoff_stem,$(1)).v: $(HANDOFF_DB_$(1))
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_SOURCE_$(1))/$(DESIGN).v $$@
+
+# The kit has one set of extraction rules, so the SS and FF files are both the flow's one extraction.
+$(call handoff_parasitics,$(1)): $(HANDOFF_DB_$(1))
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_SOURCE_$(1))/$(DESIGN).spef $$@
+
+# LEF abstract, pin order and the netlist with physical cells
+$(call handoff_abstract,$(1)) &: $(HANDOFF_DB_$(1)) flow/handoff_abstract.tcl
+	$$(call handoff_session,$(1)_abstract,flow/handoff_abstract.tcl,\
+		FINAL_DB=$(HANDOFF_DB_$(1)) LEF=$(call handoff_stem,$(1)).lef PINS=$(call handoff_stem,$(1))_pins.csv \
+		PHYSICAL_NETLIST=$(call handoff_stem,$(1))_physical.v,$(call handoff_abstract,$(1)))
+
+# constraints of each mode, resolved on the routed tree
+$(call handoff_sdcs,$(1)): $(call handoff_stem,$(1))_%.sdc: $(HANDOFF_DB_$(1)) constraints/%.sdc flow/handoff_sdc.tcl $(FLOW_SETUP)
+	$$(call handoff_session,$(1)_sdc_$$*,flow/handoff_sdc.tcl,\
+		FINAL_DB=$(HANDOFF_DB_$(1)) SPEF=$(HANDOFF_SOURCE_$(1))/$(DESIGN).spef MODE=$$* \
+		$(call handoff_margins,$(1)) SDC=$$@)
+
+# timing models, one corner a session
+$(call handoff_models,$(1)): $(call handoff_stem,$(1))_%.lib: $(HANDOFF_DB_$(1)) $(HANDOFF_VIEW_SDC) flow/handoff_model.tcl $(FLOW_SETUP)
+	$$(call handoff_session,$(1)_model_$$*,flow/handoff_model.tcl,\
+		LIBRARY=$(DESIGN)_$(1)_$$* CELL=$(DESIGN) CORNER=$$* FINAL_DB=$(HANDOFF_DB_$(1)) \
+		SPEF=$(HANDOFF_SOURCE_$(1))/$(DESIGN).spef VIEW_SDC=$(HANDOFF_VIEW_SDC) $(call handoff_margins,$(1)) LIBERTY=$$@)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+# the views of one revision exist, agree on the ports and carry its margins
+# handoff_check(revision, LEF, SDC files, timing models)
+handoff_check = tclsh scripts/check_handoff.tcl $(DESIGN) -lef $(2) \
+	$(foreach model,$(4),-liberty $(model)) -netlist $(call handoff_stem,$(1)).v \
+	-physical $(call handoff_stem,$(1))_physical.v -pins $(call handoff_stem,$(1))_pins.csv \
+	-gds $(call handoff_stem,$(1)).gds $(foreach spef,$(call handoff_parasitics,$(1)),-spef $(spef)) \
+	$(foreach sdc,$(3),-sdc $(sdc)) \
+	-hold_uncertainty $(word 1,$(HANDOFF_MARGINS_$(1))) -max_transition $(word 2,$(HANDOFF_MARGINS_$(1)))
 
 handoff-check: $(HANDOFF_VIEWS) scripts/check_handoff.tcl
-	$(call handoff_check,$(HANDOFF_STEM).lef)
+	@status=0; $(foreach revision,$(HANDOFF_REVISIONS),echo "handoff: $(revision)"; \
+		$(call handoff_check,$(revision),$(call handoff_stem,$(revision)).lef,$(call handoff_sdcs,$(revision)),$(call handoff_models,$(revision))) \
+		|| status=1;) exit $$status
 
-# The check must fail on a LEF that has lost the pin pix_tvalid.
+# expect_handoff_fault(name, revision, LEF, SDC files, timing models, FAIL lines expected)
+define expect_handoff_fault
+	@$(call handoff_check,$(2),$(3),$(4),$(5)) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|HANDOFF)' $(HANDOFF_WORK)/$(1).log; \
+	test $$status -eq 1 || { echo "handoff: the check exited $$status on $(1)"; exit 1; }; \
+	for pattern in $(6); do \
+		grep -q -E "^FAIL  $$pattern" $(HANDOFF_WORK)/$(1).log || { echo "handoff: no FAIL line on $$pattern"; exit 1; }; \
+	done
+	@echo "handoff: $(1) fails, as it must"
+endef
+
+# The check must fail on A0's LEF without the pin pix_tvalid, and on B0's views with A0's
+# constraints and models, whose hold uncertainty and slew limits are not B0's.
 handoff-check-fault: $(HANDOFF_VIEWS) scripts/check_handoff.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	@sed '/^ *PIN pix_tvalid$$/,/^ *END pix_tvalid$$/d' $(HANDOFF_STEM).lef > $(HANDOFF_WORK)/missing_pin.lef
-	@! cmp -s $(HANDOFF_STEM).lef $(HANDOFF_WORK)/missing_pin.lef || { echo "handoff: the fault changed nothing"; exit 1; }
-	@$(call handoff_check,$(HANDOFF_WORK)/missing_pin.lef) > $(HANDOFF_WORK)/fault.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|HANDOFF)' $(HANDOFF_WORK)/fault.log; \
-	test $$status -eq 1 || { echo "handoff: the check exited $$status on the faulty LEF"; exit 1; }; \
-	grep -q '^FAIL  lef .*missing 1: pix_tvalid$$' $(HANDOFF_WORK)/fault.log \
-		|| { echo "handoff: the check failed, but not on pix_tvalid"; exit 1; }
-	@echo "handoff: the LEF without pix_tvalid fails, as it must"
+	@sed '/^ *PIN pix_tvalid$$/,/^ *END pix_tvalid$$/d' $(call handoff_stem,a0).lef > $(HANDOFF_WORK)/missing_pin.lef
+	@! cmp -s $(call handoff_stem,a0).lef $(HANDOFF_WORK)/missing_pin.lef || { echo "handoff: the fault changed nothing"; exit 1; }
+	$(call expect_handoff_fault,missing_pin,a0,$(HANDOFF_WORK)/missing_pin.lef,$(call handoff_sdcs,a0),$(call handoff_models,a0),\
+		'lef .*missing 1: pix_tvalid$$')
+	$(call expect_handoff_fault,a0_margins,b0,$(call handoff_stem,b0).lef,$(call handoff_sdcs,a0),$(call handoff_models,a0),\
+		'sdc .* hold uncertainty 5\.0+ ps against 10 ps' 'sdc .* slew limit 150\.0+ ps against 110 ps' \
+		'liberty .* slew limit of [0-9]+ pins with arcs 150\.0 ps against 110 ps')

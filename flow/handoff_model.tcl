@@ -12,6 +12,10 @@ foreach file [concat $liberty($corner) $macro_liberty] {
 read_db $::env(FINAL_DB)
 read_spef $::env(SPEF)
 
+# margins of the revision, which also cap the pin slews of the model
+set hold_uncertainty $::env(HOLD_UNCERTAINTY)
+set max_transition $::env(MAX_TRANSITION)
+
 # constraints without input driving cells
 # A driving cell on the clock ports would be counted into every arc of the model.
 set ::clock_tree_built 1
@@ -21,4 +25,4 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(LIBERTY)
+write_timing_model -library_name $::env(LIBRARY) -cell_name $::env(CELL) $::env(LIBERTY)

@@ -1,17 +1,30 @@
-# usage: tclsh scripts/check_handoff.tcl DESIGN -lef F -liberty F... -netlist F -physical F -pins F -gds F -spef F -sdc F...
+# usage: tclsh scripts/check_handoff.tcl DESIGN -lef F -liberty F... -netlist F -physical F -pins F -gds F -spef F...
+#        -sdc F... -hold_uncertainty PS -max_transition PS
 
 set design [lindex $argv 0]
+set usage "usage: check_handoff.tcl DESIGN -lef F -liberty F... -netlist F -physical F -pins F -gds F -spef F...\
+    -sdc F... -hold_uncertainty PS -max_transition PS"
 set views {}
-foreach {option path} [lrange $argv 1 end] {
-    if {$option ni {-lef -liberty -netlist -physical -pins -gds -spef -sdc} || $path eq ""} {
-        puts "usage: check_handoff.tcl DESIGN -lef F -liberty F... -netlist F -physical F -pins F -gds F -spef F -sdc F..."
+set margins {}
+foreach {option value} [lrange $argv 1 end] {
+    if {$option in {-hold_uncertainty -max_transition} && [string is double -strict $value]} {
+        dict set margins [string range $option 1 end] $value
+    } elseif {$option in {-lef -liberty -netlist -physical -pins -gds -spef -sdc} && $value ne ""} {
+        dict lappend views [string range $option 1 end] $value
+    } else {
+        puts $usage
         exit 2
     }
-    dict lappend views [string range $option 1 end] $path
 }
 foreach kind {lef liberty netlist physical pins gds spef sdc} {
     if {![dict exists $views $kind]} {
         puts "usage: check_handoff.tcl needs -$kind"
+        exit 2
+    }
+}
+foreach margin {hold_uncertainty max_transition} {
+    if {![dict exists $margins $margin]} {
+        puts "usage: check_handoff.tcl needs -$margin"
         exit 2
     }
 }
@@ -58,7 +71,7 @@ dict for {kind paths} $views {
     }
 }
 
-# GDSII opens with a HEADER record, SPEF with its *SPEF line
+# GDSII opens with a HEADER record, SPEF with its *SPEF line and the design's name
 foreach path [dict get $views gds] {
     if {[dict exists $present $path]} {
         set handle [open $path rb]
@@ -70,12 +83,86 @@ foreach path [dict get $views gds] {
 }
 foreach path [dict get $views spef] {
     if {[dict exists $present $path]} {
-        judge [regexp {^\*SPEF} [read_text $path]] "spef $path begins with *SPEF"
+        set handle [open $path]
+        set head [read $handle 4096]
+        close $handle
+        judge [regexp {^\*SPEF} $head] "spef $path begins with *SPEF"
+        set name ""
+        regexp -line {^\*DESIGN\s+"?([^"\s]+)"?\s*$} $head -> name
+        judge [expr {$name eq $design}] "spef $path is of design '$name'"
     }
 }
 foreach path [dict get $views sdc] {
     if {[dict exists $present $path]} {
         judge [regexp -line {^\s*create_clock\s} [read_text $path]] "sdc $path creates a clock"
+    }
+}
+
+# margins of the revision
+# Every hold uncertainty and the design's slew limit in the SDC must be the revision's own, and no
+# pin of a timing model may allow a slower slew than that limit.
+set hold_uncertainty [dict get $margins hold_uncertainty]
+set max_transition [dict get $margins max_transition]
+foreach path [dict get $views sdc] {
+    if {![dict exists $present $path]} {
+        continue
+    }
+    set text [read_text $path]
+    set holds [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)\s} $text]
+    set values [lsort -unique -real [lmap {line value} $holds { set value }]]
+    judge [expr {[llength $values] == 1 && [lindex $values 0] == $hold_uncertainty}] \
+        "sdc $path hold uncertainty [join $values {, }] ps against $hold_uncertainty ps"
+    set limits [regexp -all -inline -line {^\s*set_max_transition\s+(\S+)\s+\[current_design\]\s*$} $text]
+    set values [lsort -unique -real [lmap {line value} $limits { set value }]]
+    judge [expr {[llength $values] == 1 && [lindex $values 0] == $max_transition}] \
+        "sdc $path slew limit [join $values {, }] ps against $max_transition ps"
+}
+
+# A pin of the model that no arc starts or ends at, such as an input that the block does not read,
+# keeps the library's default limit and is listed, not judged.
+proc liberty_slew_limits {path} {
+    set limits {}
+    set timed {}
+    set pin ""
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*(bus|cell)\s*\(} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([-+0-9.eE]+)\s*;} $line -> value]} {
+            dict set limits $pin $value
+        } elseif {$pin ne "" && [regexp {^\s*timing\s*\(} $line]} {
+            dict set timed $pin 1
+        } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+?)"?\s*;} $line -> name]} {
+            foreach related $name {
+                dict set timed $related 1
+            }
+        }
+    }
+    return [list $limits $timed]
+}
+
+foreach path [dict get $views liberty] {
+    if {![dict exists $present $path]} {
+        continue
+    }
+    lassign [liberty_slew_limits $path] limits timed
+    set judged {}
+    set untimed {}
+    dict for {pin value} $limits {
+        if {[dict exists $timed $pin]} {
+            lappend judged $value
+        } else {
+            lappend untimed "$pin $value"
+        }
+    }
+    set largest [expr {[llength $judged] ? [tcl::mathfunc::max {*}$judged] : "none"}]
+    judge [expr {[llength $judged] > 0 && $largest <= $max_transition}] \
+        "liberty $path largest slew limit of [llength $judged] pins with arcs $largest ps against $max_transition ps"
+    if {[llength $untimed]} {
+        set over [lmap entry $untimed { if {[lindex $entry 1] <= $max_transition} continue; set entry }]
+        puts "note  liberty $path: [llength $untimed] pins without arcs, limit not judged;\
+            [llength $over] of them above it[expr {[llength $over] ? ": [join $over {, }]" : ""}]"
     }
 }
 
