@@ -106,7 +106,7 @@ check-cells: $(call built,FINAL_DEF,$(FINAL_DB))
 check-cells-fault: $(call built,FINAL_DEF,$(FINAL_DB))
 	@mkdir -p $(CHECK_DIR)
 	@awk '/^COMPONENTS/{cells=1} /^END COMPONENTS/{cells=0} \
-		cells {gsub(/_ASAP7_75t_L /, "_ASAP7_75t_SL "); if ($$2 ~ /^hold[0-9]+$$/) sub(/BUFx[0-9a-z]+_ASAP7_75t_SL/, "BUFx16f_ASAP7_75t_SL")} {print}' \
+		cells {gsub(/_ASAP7_75t_L /, "_ASAP7_75t_SL "); if ($$2 ~ /^hold[0-9]+$$/) sub(/(BUF|HB)[0-9a-z]+_ASAP7_75t_SL/, "BUFx16f_ASAP7_75t_SL")} {print}' \
 		$(FINAL_DEF) > $(CHECK_DIR)/cells_swapped.def
 	$(call expect_fault,cells_swapped,CELLS_DEF=$(CHECK_DIR)/cells_swapped.def CHECK_PENDING=tests/cases/pending_empty,scripts/check_cells.tcl,cells_slvt cells_hold_area)
 
