@@ -166,6 +166,7 @@ include handoff.mk
 include checks.mk
 include eco.mk
 include tools/equiv.mk
+include tools/mutant_equiv.mk
 
 # sign-off: both revisions from the RTL to the GDS (A0's flow, then the ECO), the project's own
 # checks on both, then the whole sign-off of A0 and of B0, one after the other, each of which

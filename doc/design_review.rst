@@ -169,3 +169,133 @@ DR20 come from a second reading of the plan, and DR21 from the first layout.
      - Chains 0 to 30 are on ``clk_core`` (25 of 793 flops and 6 of 794) and chain 31 holds
        the 688 fabric flops.
      - floorplan check, chain item, on the stitched database
+
+Safeguards without a case
+-------------------------
+
+Two safeguards of the control-port crossing have no failing case at the
+specified reset lengths. Each was removed from a copy of the RTL, and the
+reset crossing simulation passes on both copies, so
+``make reset-crossing-fault`` reports them as not caught. The specification
+derives each bound in its section on resets at the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 44 24
+
+   * - safeguard
+     - row
+     - bound that leaves it no case
+     - broken copy
+   * - The core ignores a request that is still high when it leaves reset.
+     - DR7
+     - Reset length. The core sees the request low at most 7 core cycles
+       after its internal reset begins, and the minimum core reset lasts 16.
+     - ``tests/faults/ahb_regs_armed_reset.patch``
+   * - The access bundle is held through a fabric reset, because its clock
+       gate has no reset term.
+     - DR17
+     - Handshake phase. The core captures the bundle within 3 core cycles
+       (2.08 ns) of the request, and the bus keeps the transfer's address and
+       data until the fourth fabric edge after it (5 ns), whatever the reset
+       length.
+     - ``tests/faults/ahb_regs_bundle_gate_reset.patch``
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more
+in control logic, and the draw depends only on the RTL. In the sign-off run
+signoff-aa7d374 seven of them survived, mutants 18, 19, 27 and 28 of the
+whole draw and 97, 104 and 109 of the control draw. Three change when a
+clock gate or an SRAM is active, and the bench now checks that activity
+against the specification. Three change no port, register value or enable
+at LANES = 1 and are proved equal to the design. The last changes one
+register for a few cycles after a core reset and is listed as a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 18
+     - The reset term of the lane's unit clock-gate enable is inverted, so
+       the gate is open whenever the core is out of reset and, in reset, only
+       while the lane holds work.
+     - Killed in every run by the reset check below (the gate is closed in
+       the power-up reset). The idle check would also catch it.
+   * - 19
+     - The pattern table's lane address, when no lane requests, is 0x80 in
+       place of 0.
+     - Equivalent. The address register of the tables loads the lane
+       address only when a lane is granted, and then it is the lane's own.
+       The sign-off's own proof also replaced it in the run below.
+   * - 27
+     - The unit clock gate of the octave 1 to 3 detector is stuck open.
+     - Killed in every run by the idle check.
+   * - 28
+     - The read enable of the keypoint ring SRAM is stuck at 1.
+     - Killed in every run by the idle check of the SRAM enables.
+   * - 97
+     - The hit flag of gather slot 8 is forced on.
+     - Equivalent. Without a returned word the slot adds 0 to its running
+       sum and leaves its result, so every register keeps its value.
+   * - 104
+     - The octave-3 hand-over counter of the keypoint queue counts down in
+       reset instead of clearing, so it can leave reset at 1 to 3.
+     - Survivor. For at most 3 cycles after a core reset the queue would
+       not offer an octave-3 keypoint, and none can exist that early, so
+       no port or SRAM enable changes. A bench cannot see the counter, and
+       a proof of equality after a 16-cycle core reset ended without an
+       answer in its budget of 1,200 s.
+   * - 109
+     - The hit flag of gather slot 4 is forced on.
+     - Equivalent, as mutant 97.
+
+The bench binds a probe into every clock-gate cell and every SRAM macro. The
+probes judge the unit gates of the lanes, the detectors and the octave
+builder, the bundle gate of the control port, and every SRAM enable. The
+block is idle after 128 core cycles with both resets high, no control
+transfer, no beat offered on either stream and no record expected, which
+covers the pattern copy that enabling starts and the drain of every unit.
+In an idle cycle no unit gate and no SRAM enable may be active, because a
+unit that holds no work stops its clock and an SRAM is enabled only to read
+or write. The bundle gate may open only under a core-register access, so it
+is checked after 16 fabric cycles without a transfer. From the sixth core
+edge of a core reset until the pin rises, every unit gate must clock in
+every cycle, because each gate's enable includes its domain's reset (DR3).
+Each run ends with an idle window of 128 cycles, and fails when the probes
+do not find the 4 unit gates, the bundle gate and the 28 SRAMs of LANES = 1.
+The layout resizes clock gates, so the probe is bound into every size of
+the LVT and SLVT gate cells. The netlist simulations of the sign-off were
+not run with these probes.
+
+The equivalent mutants are kept as patches of the RTL in ``tests/cases``
+and proved by ``make mutant-equiv``.
+Each proof synthesizes the patched copy and proves its netlist equal to the
+design's RTL, as the design's own netlist is proved. The target
+``mutant-equiv-fault`` runs the same proof on mutant 28, which must differ.
+
+The bench, coverage and mutant checks
+(``signoff run signoff/sailor_fde.toml --only bench,coverage,mutants``) were
+run on the RTL of commit aa7d374, which is unchanged since, with the bench
+that carries the probes. Every bench run passed, and mutants 18, 27 and 28
+failed their first run on the probes.
+
+.. table:: Mutant check before and after the probes
+
+   =====================  ======================  ==========================
+   figure                 signoff-aa7d374         bench with the probes
+   =====================  ======================  ==========================
+   whole draw             26 of 30                30 of 30, 1 proved equal
+   control draw           17 of 20                17 of 20
+   survivors              18, 19, 27, 28, 97,     97, 104, 109
+                          104, 109
+   lines, branches        99.95%, 99.58%          99.95%, 99.58%
+   =====================  ======================  ==========================
+
+Mutants 97 and 109 stay survivors in the sign-off's count, because its
+proof does not decide them within its time, and only the proofs above show
+them equal.

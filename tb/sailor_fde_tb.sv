@@ -1,5 +1,96 @@
 `timescale 1ns/1ps
 
+// marker in the RTL's clock-gate wrapper, which a flattened netlist no longer has
+module tb_rtl_marker;
+  import sailor_tb_pkg::*;
+
+  initial rtl_gate_wrappers++;
+endmodule
+
+// probe in every clock-gate cell, judging the unit gates and the bundle gate
+module tb_gate_probe (
+  input logic clk,
+  input logic gated
+);
+  import sailor_tb_pkg::*;
+
+  string path;
+  int kind = 0;
+  longint unsigned pulses = 0;
+  longint unsigned seen = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL activity: %s (%s, %0t)", message, path, $realtime);
+    $finish;
+  endtask
+
+  initial begin
+    path = $sformatf("%m");
+    kind = gate_kind(path);
+    if (kind == 1)
+      core_gate_probes++;
+    else if (kind == 2)
+      fabric_gate_probes++;
+    if (kind != 0)
+      fork
+        forever begin
+          @(posedge gated);
+          pulses++;
+          if (kind == 1 && core_idle)
+            fail("a unit clock gate is open while the block holds no work");
+          if (kind == 2 && fabric_idle)
+            fail("the bundle clock gate is open with no core-register access");
+        end
+        forever begin
+          @(negedge clk);
+          if (kind == 1 && core_idle)
+            idle_unit_gate_cycles++;
+          if (kind == 2 && fabric_idle)
+            idle_bundle_gate_cycles++;
+          if (kind == 1 && core_reset_held) begin
+            if (pulses == seen)
+              fail("a unit clock gate is closed in a cycle of the core reset");
+            reset_gate_cycles++;
+          end
+          seen = pulses;
+        end
+      join
+  end
+endmodule
+
+// probe in every SRAM macro
+module tb_sram_probe (
+  input logic read_clk,
+  input logic read_enable,
+  input logic write_clk,
+  input logic write_enable
+);
+  import sailor_tb_pkg::*;
+
+  string path;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL activity: %s (%s, %0t)", message, path, $realtime);
+    $finish;
+  endtask
+
+  initial begin
+    path = $sformatf("%m");
+    sram_probes++;
+  end
+
+  always @(posedge read_clk)
+    if (core_idle) begin
+      if (read_enable !== 1'b0)
+        fail($sformatf("an SRAM enable is %b while the block holds no work", read_enable));
+      idle_sram_cycles++;
+    end
+
+  always @(posedge write_clk)
+    if (core_idle && write_enable !== 1'b0)
+      fail($sformatf("an SRAM write enable is %b while the block holds no work", write_enable));
+endmodule
+
 module sailor_fde_tb;
   import sailor_model_pkg::*;
   import sailor_tb_pkg::*;
@@ -166,6 +257,108 @@ module sailor_fde_tb;
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (%0t)", test_name, message, $realtime);
     $finish;
+  endtask
+
+  // activity probes in the clock-gate and SRAM cells
+  // Layout resizes clock gates, so every size of the two flavours in use gets the probe.
+`define ACTIVITY_GATE(cell) bind cell tb_gate_probe u_activity (.clk(CLK), .gated(GCLK));
+  `ACTIVITY_GATE(ICGx1_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx2_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx2p67DC_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx3_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx4_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx4DC_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx5_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx5p33DC_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx6p67DC_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx8DC_ASAP7_75t_L)
+  `ACTIVITY_GATE(ICGx1_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx2_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx2p67DC_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx3_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx4_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx4DC_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx5_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx5p33DC_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx6p67DC_ASAP7_75t_SL)
+  `ACTIVITY_GATE(ICGx8DC_ASAP7_75t_SL)
+`undef ACTIVITY_GATE
+  bind clock_gate tb_rtl_marker u_rtl_marker ();
+  bind fakeram_256x128 tb_sram_probe u_activity (.read_clk(clk), .read_enable(ce_in), .write_clk(clk), .write_enable(ce_in));
+  bind fakeram_256x64 tb_sram_probe u_activity (.read_clk(clk), .read_enable(ce_in), .write_clk(clk), .write_enable(ce_in));
+  bind fakeregfile_128x64 tb_sram_probe u_activity (.read_clk(rclk), .read_enable(ren_in), .write_clk(wclk),
+                                                    .write_enable(wen_in));
+  bind fakeregfile_64x64 tb_sram_probe u_activity (.read_clk(rclk), .read_enable(ren_in), .write_clk(wclk),
+                                                   .write_enable(wen_in));
+
+  // Idle means no reset, no control transfer, no beat waiting at either stream and no record expected, for
+  // IDLE_CORE_CYCLES core cycles, which covers the copy that enabling starts and the drain of every pipeline.
+  // A unit that holds no work must then have its gate closed, and no SRAM may be enabled.
+  localparam int IDLE_CORE_CYCLES = 128;
+  localparam int IDLE_FABRIC_CYCLES = 16;
+  localparam int RESET_CORE_EDGES = 6;
+  int core_quiet_cycles = 0;
+  int fabric_quiet_cycles = 0;
+  int core_low_edges = 0;
+  longint unsigned idle_core_cycles = 0;
+  wire bus_busy = (ahb_hsel && ahb_htrans[1]) || !ahb_hreadyout;
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n || !rst_fab_n || bus_busy || pix_tvalid || desc_tvalid || u_source.queued() > 0 ||
+        u_scoreboard.outstanding_records() > 0 || u_scoreboard.outstanding_frames(u_sink.epoch) > 0)
+      core_quiet_cycles = 0;
+    else if (core_quiet_cycles < IDLE_CORE_CYCLES)
+      core_quiet_cycles++;
+    core_idle = core_quiet_cycles >= IDLE_CORE_CYCLES;
+    if (core_idle)
+      idle_core_cycles++;
+  end
+
+  always @(negedge clk_fab) begin
+    if (!rst_core_n || !rst_fab_n || bus_busy)
+      fabric_quiet_cycles = 0;
+    else if (fabric_quiet_cycles < IDLE_FABRIC_CYCLES)
+      fabric_quiet_cycles++;
+    fabric_idle = fabric_quiet_cycles >= IDLE_FABRIC_CYCLES;
+  end
+
+  // core reset cycles, counted from the sixth edge after the pin falls, when the reset tree is asserted
+  always @(posedge clk_core) begin
+    if (rst_core_n)
+      core_low_edges = 0;
+    else
+      core_low_edges++;
+    core_reset_held = core_low_edges >= RESET_CORE_EDGES;
+  end
+
+  // a run ends with the block idle, so that every gate and SRAM is seen at rest
+  task automatic check_rest();
+    int waited;
+    int expected_srams;
+    int expected_unit_gates;
+    int expected_bundle_gates;
+
+    // A flattened netlist keeps the SRAMs but not the clock-gate cells, so there the SRAM probes
+    // judge alone.
+    expected_srams = 20 + 8 * u_scoreboard.lanes;
+    expected_unit_gates = rtl_gate_wrappers > 0 ? 3 + u_scoreboard.lanes : 0;
+    expected_bundle_gates = rtl_gate_wrappers > 0 ? 1 : 0;
+    if (core_gate_probes != expected_unit_gates || fabric_gate_probes != expected_bundle_gates ||
+        sram_probes != expected_srams)
+      fail($sformatf("the probes found %0d unit gates, %0d bundle gates and %0d SRAMs, expected %0d, %0d and %0d",
+                     core_gate_probes, fabric_gate_probes, sram_probes, expected_unit_gates, expected_bundle_gates,
+                     expected_srams));
+    if (rtl_gate_wrappers == 0)
+      $display("%s: a netlist without clock-gate cells, so the gate probes do not judge", test_name);
+    for (waited = 0; !core_idle; waited++) begin
+      if (waited > 4 * IDLE_CORE_CYCLES)
+        fail("the block never came to rest");
+      core_cycles(1);
+    end
+    core_cycles(IDLE_CORE_CYCLES);
+    $display("%s: %0d idle core cycles, %0d unit-gate and %0d SRAM cycles at rest, %0d bundle-gate cycles at rest",
+             test_name, idle_core_cycles, idle_unit_gate_cycles, idle_sram_cycles, idle_bundle_gate_cycles);
+    $display("%s: unit gates open in %0d gate cycles of core reset", test_name, reset_gate_cycles);
   endtask
 
   // clock generation, the fabric phase drawn from the seed
@@ -1992,6 +2185,7 @@ module sailor_fde_tb;
     u_scoreboard.forget_epochs(32'(u_sink.epoch));
     if (u_scoreboard.outstanding_records() != 0)
       fail($sformatf("%0d expected records never arrived", u_scoreboard.outstanding_records()));
+    check_rest();
     core_cycles(50);
     $display("%s: %0d keypoint and %0d end-of-frame records checked, %0d link cycles checked, %0d transfers",
              test_name, u_scoreboard.keypoint_records, u_scoreboard.end_records, u_link.checked, u_ahb.transfers);
