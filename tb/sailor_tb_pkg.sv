@@ -62,36 +62,6 @@ package sailor_tb_pkg;
     return low + random_below(state, high - low + 1);
   endfunction
 
-  // clock-gate and SRAM activity, with the states that the bench sets and the probes in the cells read
-  bit core_idle = 1'b0;
-  bit fabric_idle = 1'b0;
-  bit core_reset_held = 1'b0;
-  int core_gate_probes = 0;
-  int fabric_gate_probes = 0;
-  int sram_probes = 0;
-  int rtl_gate_wrappers = 0;
-  longint unsigned idle_unit_gate_cycles = 0;
-  longint unsigned idle_bundle_gate_cycles = 0;
-  longint unsigned reset_gate_cycles = 0;
-  longint unsigned idle_sram_cycles = 0;
-
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // 1 for a unit gate of the core domain, 2 for the control port's bundle gate, 0 for a gate that synthesis added
-  function automatic int gate_kind(input string path);
-    if (contains(path, "u_lane.u_clock_gate") || contains(path, "u_fast_lane0.u_unit_gate") ||
-        contains(path, "u_fast_lane1.u_unit_gate") || contains(path, "u_octave_builder.u_unit_gate"))
-      return 1;
-    if (contains(path, "u_ahb_regs.u_bundle_gate"))
-      return 2;
-    return 0;
-  endfunction
-
   function automatic longint unsigned seed_state(input int seed, input int salt);
     longint unsigned state;
     state = (longint'(seed) + 64'h1234_5678) * 64'h9e37_79b9_7f4a_7c15;
