@@ -25,4 +25,7 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                                                                                             crossings, unread input
    signoff-aa7d374      aa7d374     whole        36.2 / -       0            6.5 ps        0         0      19,480 um2, 125,043 cells;
                                     sign-off     ps                                                         SIGNOFF PASS, IR 1.80%
+   signoff-a3b3e59      a3b3e59     whole        19.7 / -       0            9.1 ps        0         0      19,519 um2, 127,041 cells;
+                                    sign-off     ps                                                         SIGNOFF PASS, 3:2 die,
+                                                                                                            IR 1.60%
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================

@@ -4,7 +4,7 @@
 usage: path_summary.py REPORT GROUP COUNT
 
 REPORT is a setup.rpt or hold.rpt that sign-off wrote with full clock paths, GROUP a path group
-such as clk_core. Each path gives its start and end, slack, the unit of its end point, its data
+such as clk_core, or all for every group. Each path gives its start and end, slack, the unit of its end point, its data
 delay and the launch and capture clock latencies, and whether the data path or the skew between
 the two clocks costs it more. The report prints output pins only, so each data delay holds the
 wire delay into the next cell.
@@ -76,7 +76,7 @@ def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     report, group, count = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    paths = [path for path in parse(open(report).read()) if path["group"] == group]
+    paths = [path for path in parse(open(report).read()) if group in ("all", path["group"])]
     if not paths:
         sys.exit(f"{report}: no paths of group {group}")
     paths.sort(key=lambda path: path["slack"])
