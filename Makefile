@@ -161,6 +161,7 @@ clean:
 include ci.mk
 include tools/reset_x.mk
 include tools/reset_crossing.mk
+include tools/activity.mk
 include tools/scan.mk
 include handoff.mk
 include checks.mk
@@ -173,7 +174,7 @@ include tools/mutant_equiv.mk
 # records its figures in runs/signoff.csv
 SIGNOFF_JOBS ?= 4
 B0_CONFIG := signoff/sailor_fde_b0.toml
-OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing scan-shift check-eco equiv-b0 handoff-check
+OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing activity scan-shift check-eco equiv-b0 handoff-check
 
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)

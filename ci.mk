@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
 .PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff ci-eco \
-	ci-reset-crossing
+	ci-reset-crossing ci-activity
 
 ci: ci-self-test ci-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
-	ci-reset-crossing ci-scan ci-handoff ci-eco
+	ci-reset-crossing ci-activity ci-scan ci-handoff ci-eco
 
 # bench, coverage and mutants on the RTL, and the lock and design checks
 ci-function:
@@ -45,6 +45,9 @@ ci-reset: reset-x reset-x-fault
 
 # resets against a control-port access, and the broken copies of the crossing
 ci-reset-crossing: reset-crossing reset-crossing-fault
+
+# clock-gate and SRAM activity on the RTL, and the mutants that only these probes catch
+ci-activity: activity activity-mutants
 
 # scan shift through every chain, and its broken chain
 ci-scan: scan-shift scan-shift-fault

@@ -208,10 +208,13 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 more
 in control logic, and the draw depends only on the RTL. In the sign-off run
 signoff-aa7d374 seven of them survived, mutants 18, 19, 27 and 28 of the
 whole draw and 97, 104 and 109 of the control draw. Three change when a
-clock gate or an SRAM is active, and the bench now checks that activity
-against the specification. Three change no port, register value or enable
-at LANES = 1 and are proved equal to the design. The last changes one
-register for a few cycles after a core reset and is listed as a survivor.
+clock gate or an SRAM is active. The sign-off's testbench cannot see them,
+because the sign-off's design check forbids its testbench to reach inside
+the design, so they still survive in the sign-off's own draw. The project's
+activity test checks that activity against the specification and catches
+each of them. Three change no port, register value or enable at LANES = 1
+and are proved equal to the design. The last changes one register for a
+few cycles after a core reset and is listed as a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -224,20 +227,23 @@ register for a few cycles after a core reset and is listed as a survivor.
      - The reset term of the lane's unit clock-gate enable is inverted, so
        the gate is open whenever the core is out of reset and, in reset, only
        while the lane holds work.
-     - Killed in every run by the reset check below (the gate is closed in
-       the power-up reset). The idle check would also catch it.
+     - Survives the sign-off's testbench. Caught in every run of the
+       activity test by the reset check below, because the gate is closed
+       in the power-up reset. The gate is also open when the block is idle,
+       which the idle check would catch.
    * - 19
      - The pattern table's lane address, when no lane requests, is 0x80 in
        place of 0.
      - Equivalent. The address register of the tables loads the lane
        address only when a lane is granted, and then it is the lane's own.
-       The sign-off's own proof also replaced it in the run below.
    * - 27
      - The unit clock gate of the octave 1 to 3 detector is stuck open.
-     - Killed in every run by the idle check.
+     - Survives the sign-off's testbench. Caught in every run of the
+       activity test by the idle check.
    * - 28
      - The read enable of the keypoint ring SRAM is stuck at 1.
-     - Killed in every run by the idle check of the SRAM enables.
+     - Survives the sign-off's testbench. Caught in every run of the
+       activity test by the idle check of the SRAM enables.
    * - 97
      - The hit flag of gather slot 8 is forced on.
      - Equivalent. Without a returned word the slot adds 0 to its running
@@ -247,30 +253,56 @@ register for a few cycles after a core reset and is listed as a survivor.
        reset instead of clearing, so it can leave reset at 1 to 3.
      - Survivor. For at most 3 cycles after a core reset the queue would
        not offer an octave-3 keypoint, and none can exist that early, so
-       no port or SRAM enable changes. A bench cannot see the counter, and
-       a proof of equality after a 16-cycle core reset ended without an
+       no port or SRAM enable changes. A testbench cannot see the counter,
+       and a proof of equality after a 16-cycle core reset ended without an
        answer in its budget of 1,200 s.
    * - 109
      - The hit flag of gather slot 4 is forced on.
      - Equivalent, as mutant 97.
 
-The bench binds a probe into every clock-gate cell and every SRAM macro. The
-probes judge the unit gates of the lanes, the detectors and the octave
-builder, the bundle gate of the control port, and every SRAM enable. The
-block is idle after 128 core cycles with both resets high, no control
-transfer, no beat offered on either stream and no record expected, which
-covers the pattern copy that enabling starts and the drain of every unit.
-In an idle cycle no unit gate and no SRAM enable may be active, because a
-unit that holds no work stops its clock and an SRAM is enabled only to read
-or write. The bundle gate may open only under a core-register access, so it
+Activity test
+~~~~~~~~~~~~~
+
+The activity test (``make activity``) applies
+``tests/cases/activity_bench.patch`` to a copy of the testbench and runs
+the copy on the RTL. The sign-off's testbench is left as it is. The patch
+binds a probe into every clock-gate cell and every SRAM macro. The probes
+judge the unit gates of the lanes, the detectors and the octave builder,
+the bundle gate of the control port, and every SRAM enable. The block is
+idle after 128 core cycles with both resets high, no control transfer, no
+beat offered on either stream and no record expected, which covers the
+pattern copy that enabling starts and the drain of every unit. In an idle
+cycle no unit gate and no SRAM enable may be active, because a unit that
+holds no work stops its clock and an SRAM is enabled only to read or
+write. The bundle gate may open only under a core-register access, so it
 is checked after 16 fabric cycles without a transfer. From the sixth core
 edge of a core reset until the pin rises, every unit gate must clock in
 every cycle, because each gate's enable includes its domain's reset (DR3).
 Each run ends with an idle window of 128 cycles, and fails when the probes
-do not find the 4 unit gates, the bundle gate and the 28 SRAMs of LANES = 1.
-The layout resizes clock gates, so the probe is bound into every size of
-the LVT and SLVT gate cells. The netlist simulations of the sign-off were
-not run with these probes.
+do not find the 4 unit gates, the bundle gate and the 28 SRAMs of
+LANES = 1.
+
+The test runs all 11 runs that the sign-off gives its testbench, with the
+same tests and seeds, and passes only when every run ends in BENCH PASS.
+It runs in a four-state simulator, so the run from a random start state
+(``both_resets``) starts from unknown register values rather than random
+ones. The test covers the RTL only, and no netlist simulation carries the
+probes.
+
+``make activity-mutants`` applies ``tests/cases/killed_mutant_18.patch``,
+``killed_mutant_27.patch`` and ``killed_mutant_28.patch`` to copies of the
+RTL, each of which makes one of the three mutants. Mutant 27 is stuck open
+only in the octave 1 to 3 detector, which the patch selects by its
+``FIRST_OCTAVE`` parameter. A mutant counts as caught only when every run
+ends in a probe's BENCH FAIL, so a crash, a build error, a time-out or a
+failure of the testbench's own checks does not count. In a run of
+``make ci-activity`` on the RTL of commit aa7d374, which is unchanged since,
+every run on the RTL passed (11 of 11, 42 s), and every run on the three
+mutants ended in a probe's BENCH FAIL (33 of 33, 93 s), at four simulator
+threads and 2 min 15 s in all.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
 
 The equivalent mutants are kept as patches of the RTL in ``tests/cases``
 and proved by ``make mutant-equiv``.
@@ -278,24 +310,21 @@ Each proof synthesizes the patched copy and proves its netlist equal to the
 design's RTL, as the design's own netlist is proved. The target
 ``mutant-equiv-fault`` runs the same proof on mutant 28, which must differ.
 
-The bench, coverage and mutant checks
-(``signoff run signoff/sailor_fde.toml --only bench,coverage,mutants``) were
-run on the RTL of commit aa7d374, which is unchanged since, with the bench
-that carries the probes. Every bench run passed, and mutants 18, 27 and 28
-failed their first run on the probes.
+.. table:: Mutant check of the sign-off and the project's own tests
 
-.. table:: Mutant check before and after the probes
-
-   =====================  ======================  ==========================
-   figure                 signoff-aa7d374         bench with the probes
-   =====================  ======================  ==========================
-   whole draw             26 of 30                30 of 30, 1 proved equal
-   control draw           17 of 20                17 of 20
-   survivors              18, 19, 27, 28, 97,     97, 104, 109
+   =====================  ======================  ==============================
+   figure                 signoff-aa7d374         own tests
+   =====================  ======================  ==============================
+   whole draw             26 of 30                18, 27 and 28 caught by
+                                                  ``make activity-mutants``,
+                                                  19 proved equal
+   control draw           17 of 20                97 and 109 proved equal
+   survivors              18, 19, 27, 28, 97,     104
                           104, 109
-   lines, branches        99.95%, 99.58%          99.95%, 99.58%
-   =====================  ======================  ==========================
+   lines, branches        99.95%, 99.58%
+   =====================  ======================  ==============================
 
-Mutants 97 and 109 stay survivors in the sign-off's count, because its
-proof does not decide them within its time, and only the proofs above show
-them equal.
+Mutants 18, 27 and 28 stay survivors in the sign-off's count, because its
+testbench carries no probes. Mutants 19, 97 and 109 survived in
+signoff-aa7d374 because the sign-off's proof did not decide them, and only
+the proofs above show them equal.
