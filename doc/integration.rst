@@ -135,8 +135,9 @@ move them by at most 2 um, and it lays its own fill.
                                ``sailor_fde_a0_ff``                  ``sailor_fde_b0_ff``
    ==========================  ====================================  ====================================
 
-The margins change the SDC of each mode and the Liberty views. Where the ECO
-finds nothing to repair, B0's netlist, SPEF, LEF, physical netlist and pin
+The margins change the SDC of each mode and the Liberty views. On the A0 of
+release 1.0 the ECO found no miss and touched no instance, so B0 is A0 with
+its own fill. Where the ECO finds nothing to repair, B0's netlist, SPEF, LEF, physical netlist and pin
 order are A0's byte for byte, and its GDS differs only in the dates of its
 records. The top uses one revision's folder as a whole. The library names
 differ between the revisions, so that a mix of the two shows in the top's
@@ -145,27 +146,27 @@ reports.
 Results
 -------
 
-The figures below are A0's, from the sign-off run signoff-aa7d374. B0 has
-no sign-off run recorded yet.
+The figures below come from the sign-off run of each revision: A0 from
+signoff-a3b3e59 and B0 from signoff-b0-81ce740.
 
-.. table:: Results of A0
+.. table:: Results
 
-   ====================================  =====================
-   figure                                A0 (signoff-aa7d374)
-   ====================================  =====================
-   setup slack, functional mode, SS      +36.2 ps
-   hold slack, FF                        +6.5 ps
-   setup slack, shift mode, SS           +419.0 ps
-   clock insertion delay, clk_core, SS   275.2 ps
-   clock skew                            42.9 ps
-   clock slew                            35.4 ps
-   power                                 247.4 mW
-   static drop                           1.80% (12.6 mV)
-   ====================================  =====================
+   ====================================  ====================  ====================
+   figure                                A0                    B0
+   ====================================  ====================  ====================
+   setup slack, functional mode, SS      +19.7 ps              +19.7 ps
+   hold slack, FF                        +9.1 ps               +4.1 ps
+   setup slack, shift mode, SS           +435.7 ps             +435.7 ps
+   clock insertion delay, clk_core, SS   280.2 ps              280.2 ps
+   clock skew                            41.2 ps               41.2 ps
+   clock slew                            32.8 ps               32.8 ps
+   power                                 248.2 mW              248.2 mW
+   static drop                           1.60% (11.2 mV)       1.60% (11.2 mV)
+   ====================================  ====================  ====================
 
 The static drop limit of 3% per rail is shared between the block and the
-top, because their drops add. With the block at 1.80% (signoff-aa7d374), the
-top must keep its own grid within the remaining 1.20%. Every SRAM is taken
+top, because their drops add. With the block at 1.60% (signoff-a3b3e59), the
+top must keep its own grid within the remaining 1.40%. Every SRAM is taken
 at 2 mW.
 
 Hand-off views
@@ -231,7 +232,7 @@ so the power and the static drop above are estimates too.
 
 The kit has no layout and no LVS deck for the SRAMs. The GDS holds them as
 empty cells, and the block's LVS traced its metal and vias to the cells'
-pins with each SRAM as its LEF pins (signoff-aa7d374). That run checked DRC
+pins with each SRAM as its LEF pins (signoff-a3b3e59). That run checked DRC
 on 141 of the die's 704 windows. The FF parasitics are the nominal
 extraction, as above.
 

@@ -28,4 +28,7 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
    signoff-a3b3e59      a3b3e59     whole        19.7 / -       0            9.1 ps        0         0      19,519 um2, 127,041 cells;
                                     sign-off     ps                                                         SIGNOFF PASS, 3:2 die,
                                                                                                             IR 1.60%
+   signoff-b0-81ce740   81ce740     whole B0     19.7 / -       0            4.1 ps        0         0      19,519 um2, 127,041 cells;
+                                    sign-off     ps                          (10 ps unc.)                   SIGNOFF PASS, ECO touched
+                                                                                                            0 instances
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
