@@ -6,6 +6,9 @@ through it. Each row is a fault that was shown with a failing case, the
 change that the specification carries for it, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` value. Rows DR15 to
 DR20 come from a second reading of the plan, and DR21 from the first layout.
+Rows CR1 to CR4 come from a reading of the C0 change, the per-octave keypoint
+limits, against the released interface and specification, and CR5 gives
+where C0's design departs from that change's structure.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +172,74 @@ DR20 come from a second reading of the plan, and DR21 from the first layout.
      - Chains 0 to 30 are on ``clk_core`` (25 of 793 flops and 6 of 794) and chain 31 holds
        the 688 fabric flops.
      - floorplan check, chain item, on the stitched database
+   * - CR1
+     - In B0 the core domain's 24,589 flops fill chains 0 to 30 to 793 or
+       794 of 800, which leaves 211 places and 6 or 7 in any one chain. A C0
+       of 260 new flops stitched into the chain nearest the queue makes that
+       chain 801 at its 8th flop, and even a full restitch has 24,849 flops
+       for 24,800 places, with the scan ports frozen.
+     - high
+     - Limits are 12 bits, and each frame slot counts down from its copied
+       limit with no separate counter, so C0 adds 156 flops, spread over the
+       core chains that have room.
+     - ``make check-eco-c0`` on C0's final layout (every chain at most 800,
+       none mixing clocks), ``make scan-shift-c0`` through every chain of C0
+   * - CR2
+     - The pixel input latches WIDTH, HEIGHT and THRESH at the accepted
+       start-of-frame beat and holds them while up to three starts wait. A
+       LIMIT write between that beat and the frame's opening gives the frame
+       THRESH T with LIMIT L', while a rule of "latched like THRESH" promises
+       L. Latching LIMIT with the beat would need a copy of both registers
+       for every waiting start.
+     - medium
+     - LIMIT is copied when the frame opens, in the cycle in which FRAMES
+       counts it. The interface states this point, and the model and the
+       bench use it.
+     - ``limits`` (a LIMIT write while a start of frame waits, against the
+       model)
+   * - CR3
+     - A count keyed on the entry's 16-bit frame tag stands at LIMIT3 after
+       frame n. After 65,535 frames with no octave-3 keypoint (a dark scene,
+       or frames under 256 lines), frame n + 65,536 has the same tag and all
+       its octave-3 keypoints are dropped. With a one-bit tag one such frame
+       in between is enough.
+     - medium
+     - Each frame slot's counts are loaded when its frame opens, so no count
+       survives into another frame.
+     - ``limits`` (an octave with no keypoints for several frames, then a
+       limited frame)
+   * - CR4
+     - ``det_ready`` now rises for a dropped keypoint. Copying the fan-in
+       cones of every register whose next state reads it replaces each
+       detector's output queue (2 x 236 registers) and about 336 queue
+       registers, about 3.3% of instances with repair cells, against the 4%
+       limit. A count of added cells alone misses these and every removed
+       cell.
+     - medium
+     - The queue's grant nets to the detectors are kept through synthesis, so
+       the change stops there and the detectors' registers are not changed.
+       The touched count takes every cell added, removed, resized, moved or
+       reconnected.
+     - ``make check-eco-c0``, touched instances with their count by kind,
+       against 4%
+   * - CR5
+     - In the plan's form a keypoint is dropped when its slot's 12-bit count
+       for its octave is 0 and the slot's enable is set. The grant to the
+       detectors (``det_ready``) then waits for the count that the
+       keypoint's frame bit and octave select to be compared with 0, and the
+       detectors' output queues read that grant in the same 1.44 GHz cycle.
+     - low
+     - The enable bit is replaced by an exhausted flag, so each slot and
+       octave still has 13 flops and C0 156. The frame's opening loads the
+       count and clears the flag, a kept keypoint counts down only while the
+       count is not 0, and the step from 1 to 0 sets the flag. A keypoint is
+       dropped when its flag is set, so the grant reads one flop through the
+       slot and octave select. A limit of 0 counts nothing and drops
+       nothing. The flag is set exactly when the plan's count is 0 with its
+       enable set, so every drop is the plan's.
+     - ``limits`` (limits of 0, 1, the octave's keypoint count and one
+       below), ``make equiv-c0`` (C0's final netlist against the patched
+       RTL)
 
 Safeguards without a case
 -------------------------

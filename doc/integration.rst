@@ -7,7 +7,9 @@ A0's routed database that meets the revised hold margin and slew limit with
 the same RTL, outline and pins. Each revision has its own set of views: GDS,
 LEF, Liberty at the slow and fast corners, netlist, SPEF of each corner, SDC
 of each mode and the pin order. This page gives what the chip-level owner
-needs beyond the interface description (Sailor-FDE interface).
+needs beyond the interface description (Sailor-FDE interface). Revision C0,
+a functional ECO on B0 that adds per-octave keypoint limits, is described in
+its own section (Revision C0), and the other sections describe A0 and B0.
 
 Outline and pins
 ----------------
@@ -252,3 +254,42 @@ pins.
 ``make handoff-check-fault`` passes only if the check fails on A0's LEF
 without ``pix_tvalid``, and on B0's views with A0's SDC and models in place
 of B0's.
+
+Revision C0
+-----------
+
+C0 is B0 with a limit on the keypoints of each octave that a frame sends to
+the descriptor lanes. It is an ECO on B0's routed database that adds and
+replaces logic in the keypoint queue and the core registers, and it is held
+to B0's limits. For the chip, C0 changes the register map and the views of
+the layout. Software tells C0 from A0 and B0 by its ID.
+
+.. table:: What C0 changes and keeps
+
+   ====================================  ===========================================================
+   item                                  C0
+   ====================================  ===========================================================
+   registers                             LIMIT01 (0x0020) and LIMIT23 (0x0024) added, STATUS bits
+                                         15:12 (LIMITED) added, COUNT counts kept records only
+   ID                                    0x53464431 (0x53464430 in A0 and B0)
+   records                               those of B0 while both LIMIT registers are 0
+   netlist, SPEF, GDS, physical netlist  written from C0's final database
+   timing models                         regenerated from C0's layout, with B0's margins
+   SDC of each mode                      written from C0's final database with B0's margins, the
+                                         same constraints as B0
+   scan chains                           the same 32 chains and ports, each chain at most 800 flops,
+                                         with lengths that C0's netlist gives
+   ports, pins and pin order             B0's
+   outline and LEF size                  B0's, 316.71 x 211.14 um
+   LEF obstructions                      B0's, M1 to M9 blocked over the whole die
+   clocks and port budgets               B0's, with 10 ps of hold uncertainty and a 110 ps slew limit
+   power grid and supply pins            B0's
+   hand-off views                        the same set of files as each revision above
+   ====================================  ===========================================================
+
+The register rules, the point at which a LIMIT write applies to a frame, and
+what a dropped keypoint does at the ports are in the interface description
+(Sailor-FDE interface, Keypoint limits (C0)). The block's clock insertion
+delay, slacks, power and static drop are C0's own, because new cells and
+flops sit on the existing clock nets, and the figures of C0's layout are
+given in C0's run record.

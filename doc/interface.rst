@@ -3,7 +3,10 @@ Sailor-FDE interface
 
 This is what is seen at the ports and registers of ``sailor_fde``. Every
 port belongs to exactly one clock. The algorithm that gives the record
-contents is in the specification (Sailor-FDE specification).
+contents is in the specification (Sailor-FDE specification). Revisions A0
+and B0 behave the same at the ports. Revision C0 adds a limit on the
+keypoints of each octave in a frame, and every rule that it adds or changes
+is marked as C0's.
 
 Ports
 -----
@@ -110,23 +113,33 @@ changes nothing.
 
 .. table:: Registers (byte addresses)
 
-   ===============  ======  ======  ===========================================================================
-   address          name    access  contents
-   ===============  ======  ======  ===========================================================================
-   0x0000           ID      R       0x53464430, answered in the fabric domain
-   0x0004           CTRL    RW      bit 0 EN
-   0x0008           STATUS  R, W1C  bit 0 IDLE, bit 1 FRAME (a frame is open), bit 2 COPY (pattern copy
-                                    running), bits 8 to 11 SHORT_LINE, LONG_LINE, SHORT_FRAME, STRAY
-                                    (sticky, cleared by writing 1)
-   0x000C           WIDTH   RW      bits 10:0, 32 to 1024, reset 256
-   0x0010           HEIGHT  RW      bits 11:0, 32 to 4095, reset 192
-   0x0014           THRESH  RW      byte k is the threshold of octave k, reset 0x14141414
-   0x0018           FRAMES  R       bits 15:0, frames opened since the core reset
-   0x001C           COUNT   R       keypoint records of the last finished frame
-   0x1000 - 0x17FF  TABLE0  RW      table 0, word w at 0x1000 + 8 w (low half) and + 4 (high half)
-   0x1800 - 0x1FFF  TABLE1  RW      table 1, the same layout
-   0x2000 - 0x27FF  TABLE2  RW      table 2, the same layout
-   ===============  ======  ======  ===========================================================================
+   ===============  =======  ======  ===========================================================================  ==================================
+   address          name     access  contents                                                                     C0
+   ===============  =======  ======  ===========================================================================  ==================================
+   0x0000           ID       R       0x53464430, answered in the fabric domain                                    reads 0x53464431
+   0x0004           CTRL     RW      bit 0 EN
+   0x0008           STATUS   R, W1C  bit 0 IDLE, bit 1 FRAME (a frame is open), bit 2 COPY (pattern copy          adds bits 12 to 15, LIMITED 0 to 3
+                                     running), bits 8 to 11 SHORT_LINE, LONG_LINE, SHORT_FRAME, STRAY             (bit 12 + k for octave k, sticky,
+                                     (sticky, cleared by writing 1)                                               cleared by writing 1)
+   0x000C           WIDTH    RW      bits 10:0, 32 to 1024, reset 256
+   0x0010           HEIGHT   RW      bits 11:0, 32 to 4095, reset 192
+   0x0014           THRESH   RW      byte k is the threshold of octave k, reset 0x14141414
+   0x0018           FRAMES   R       bits 15:0, frames opened since the core reset
+   0x001C           COUNT    R       keypoint records of the last finished frame                                  kept records only
+   0x0020           LIMIT01          not in the map, ends with ERROR                                              RW, bits 11:0 limit of octave 0,
+                                                                                                                  bits 27:16 limit of octave 1,
+                                                                                                                  reset 0
+   0x0024           LIMIT23          not in the map, ends with ERROR                                              RW, bits 11:0 limit of octave 2,
+                                                                                                                  bits 27:16 limit of octave 3,
+                                                                                                                  reset 0
+   0x1000 - 0x17FF  TABLE0   RW      table 0, word w at 0x1000 + 8 w (low half) and + 4 (high half)
+   0x1800 - 0x1FFF  TABLE1   RW      table 1, the same layout
+   0x2000 - 0x27FF  TABLE2   RW      table 2, the same layout
+   ===============  =======  ======  ===========================================================================  ==================================
+
+The C0 column gives what revision C0 changes. A blank entry is the same in
+every revision. In C0 the addresses from 0x0028 to the end of the register
+space (0x07FF) still end with ERROR.
 
 A WIDTH or HEIGHT write outside its range is clamped to the range, taking
 the whole 32-bit value written. A write to ID, STATUS bits other than the
@@ -174,6 +187,57 @@ clock gate has no reset term, so a fabric reset in the middle of a crossing
 cannot change the address or data that the core is about to use. After a
 fabric reset the slave raises no new request until the acknowledge of the
 old one has fallen.
+
+Keypoint limits (C0)
+~~~~~~~~~~~~~~~~~~~~
+
+In C0, LIMIT01 and LIMIT23 bound the number of keypoints of each octave that
+one frame sends to the descriptor lanes. Field k is the limit of octave k. A
+limit of 1 to 4,095 is the number of keypoints of that octave kept in one
+frame, and 0 means no limit. A write takes bits 11:0 and 27:16 of the
+value written. Other bits are ignored and read as 0, and no value is
+clamped. LIMIT01 and LIMIT23 are core registers with the access rules of
+WIDTH.
+
+Both registers are copied for a frame when it opens, in the core cycle in
+which FRAMES counts it. This is later than WIDTH, HEIGHT and THRESH, which
+are latched when the start-of-frame beat is accepted, and a start of frame
+can wait while two frames are in flight (CR2). At the ports a LIMIT write
+applies as follows.
+
+.. table:: LIMIT write against a frame opening (C0)
+
+   ===================================================================  =====================================
+   LIMIT write                                                          applies from
+   ===================================================================  =====================================
+   ends with OKAY before the frame's start-of-frame beat is accepted    that frame
+   has its address phase after a FRAMES read that counts the frame      the next frame to open
+   any other                                                            that frame if the core executes the
+                                                                        write before the copy, else the next
+                                                                        frame to open. The order is free at
+                                                                        the ports.
+   ===================================================================  =====================================
+
+A limit therefore applies to a frame whose start of frame waits, while
+THRESH of that frame stays the value current when its beat was accepted.
+
+Once octave k of a frame has kept LIMIT k keypoints, every further keypoint
+of octave k of that frame is dropped. A dropped keypoint gives no record,
+holds no line-buffer rows and never stalls ``pix_tready``. The kept records
+of each octave of a frame are the first LIMIT k keypoint records that B0
+gives for that octave and frame, in raster order. The end-of-frame record's
+count and COUNT count kept records only, and the order rules of the
+descriptor output hold for the kept records. A limit counts within one frame
+only, so an octave that sends no keypoint for any number of frames starts
+each frame with its whole limit (CR3). With both LIMIT registers at 0 every
+record is the record that B0 gives.
+
+STATUS bit 12 + k (LIMITED k) sets at the first dropped keypoint of octave k
+and stays set until it is cleared by writing 1 to it. Writing 0 keeps it. A
+drop in the cycle in which the clearing write is executed leaves the flag
+set, as for the error flags. A core reset clears the LIMITED flags, the
+kept-keypoint counts of both frames in flight and both LIMIT registers to 0.
+A fabric reset alone changes none of them.
 
 Resets at the ports
 -------------------
@@ -230,6 +294,16 @@ Where requests meet
    control port                         STATUS.IDLE is 1 and no copy runs, so the two never meet.
    a keypoint ring                      a full ring stalls its detector and, through write release,
                                         ``pix_tready``. No keypoint is dropped.
+   a keypoint ring, C0                  a keypoint past its octave's limit is dropped in the cycle in which
+                                        it is offered, also when its ring is full, and takes no part in the
+                                        turns of the two detectors. A kept keypoint is written only when its
+                                        ring has room, else it stalls its detector as above. In one cycle
+                                        both offered keypoints can be dropped, or one dropped and the other
+                                        kept.
+   a LIMIT write against a frame        the copy at the opening decides, as in Keypoint limits (C0).
+   opening, C0
+   a drop against the clearing write    LIMITED k stays set.
+   of LIMITED k, C0
    the output stream                    records leave in dispatch order, which keeps the order rules above.
    the core-register crossing           one transfer at a time, the next waits for HREADYOUT.
    a core reset against a record        the record whose first beat is offered completes, the rest are

@@ -7,7 +7,10 @@ box-filtered receptive fields in the manner of FREAK. It is one flat ASAP7
 block, ``sailor_fde``, clocked by ``clk_core`` at 1.44 GHz (694.4 ps) and
 ``clk_fab`` at 800 MHz (1250 ps). The two clocks are asynchronous. Revision A0
 is the implemented design. Revision B0 is an ECO on the routed A0 database
-that meets tighter hold and slew targets with the same RTL.
+that meets tighter hold and slew targets with the same RTL. Revision C0 is a
+functional ECO on B0's routed database that adds a limit on the keypoints of
+each octave in a frame. It is described in its own section (Revision C0). The
+other sections describe A0 and B0, and mark where C0 differs.
 
 The port-level behaviour, including every case in which two requests meet on
 one resource, is given in the interface description (Sailor-FDE interface).
@@ -320,7 +323,8 @@ octave k in raster order. Otherwise it
 stalls, and the stall travels back through the octave builder to
 ``pix_tready``. Every keypoint that holds the writer has its rows in the
 buffer, so a lane can always serve it and the stall ends. This is the only
-back-pressure on the input, and no keypoint is ever dropped.
+back-pressure on the input, and no keypoint is ever dropped. In C0, a keypoint
+past its octave's limit is dropped at the queue entry (Revision C0).
 
 Octave builder
 ~~~~~~~~~~~~~~
@@ -346,7 +350,9 @@ Keypoint queue
 
 The queue keeps one ring for each octave in one 64x64 SRAM: 32 entries for
 octave 0, 16 for octave 1 and 8 each for octaves 2 and 3. An entry holds x, y,
-the score and the frame number. A ring that is full stalls its detector.
+the score and the frame number. A ring that is full stalls its detector. In
+C0, the queue also keeps the per-octave limits of the two frames in flight
+(Revision C0).
 
 The dispatcher gives the oldest keypoint of a ring to a free lane. It serves
 keypoints of an older frame before those of a newer one. Between the rings of
@@ -1120,3 +1126,214 @@ hand-computed cases: the means of a saturated patch (DR14), a uniform frame,
 the angle bins on both axes and both diagonals, the suppression tie rule, the
 pair lists, and the box rule on each side of the patch.
 
+Revision C0
+-----------
+
+C0 is B0 with a limit on the keypoints of each octave that a frame sends to
+the descriptor lanes, so that software can bound the record rate of a
+textured scene with a quota for each octave. It is built as an ECO on B0's
+routed database. The RTL, model and bench changes are patches in ``eco/``
+that make applies to a copy of the sources, so ``rtl/`` and ``tb/`` still
+rebuild A0 and B0 exactly. The registers and the rules seen at the ports are
+given in the interface description (Sailor-FDE interface, Keypoint limits
+(C0)).
+
+Structure
+~~~~~~~~~
+
+The change is confined to the keypoint queue, the core registers of
+``ahb_regs`` and the ID constant. Each of the two frames in flight has a
+frame slot in the queue, and a slot holds, for each octave, the number of
+keypoints that the frame may still keep and an exhausted flag, which is set
+when that number has been counted down to 0 from a limit that was not 0.
+An enable (limit not 0) beside the count, with the count compared with 0 at
+the queue entry, gives the same drops. The flag takes the same flop and
+keeps that compare off the grant path to the detectors (CR5).
+
+.. table:: Registers added in C0
+
+   ===========================  ==============  =====  =================================================
+   register                     module          flops  contents
+   ===========================  ==============  =====  =================================================
+   ``limit01``, ``limit23``     ``ahb_regs``    48     LIMIT01 and LIMIT23, two 12-bit limits each
+   ``limited``                  ``ahb_regs``    4      STATUS bits 15:12 (LIMITED 3 to 0)
+   ``remaining``                ``kp_queue``    96     2 slots x 4 octaves x 12 bits, keypoints still
+                                                       kept
+   ``exhausted``                ``kp_queue``    8      2 slots x 4 octaves, the count ran down to 0
+   total                                        156
+   ===========================  ==============  =====  =================================================
+
+Every new flop is on ``clk_core``, and a core reset clears all of them. The
+two LIMIT registers and each 12-bit count are banks of eight bits or more
+with an enable, so synthesis gates them like every such bank, with the core
+reset in the gate's enable. The exhausted and LIMITED flags are single flops
+and have no gate.
+
+The two frames in flight have consecutive frame numbers, so bit 0 of the
+number tells them apart. Slot s serves the frame whose number has bit 0 = s,
+and a keypoint picks its slot by bit 0 of its frame tag. ``ahb_regs``
+registers the front end's frame count as FRAMES (``frames_q``) one cycle
+after the front end opens a frame. In that cycle ``limit_load``, which is
+``frames_q[0]`` xor ``frames_opened[0]``, is 1, and ``limit_slot``, which is
+``frames_q[0]``, is bit 0 of the opened frame's number. At the edge that
+ends the cycle FRAMES counts the frame, and every count of the slot takes
+its field of LIMIT01 or LIMIT23, with its exhausted flag cleared. A LIMIT write that the core executes at an earlier edge applies to that
+frame, and one executed at that edge or later applies from the next frame
+to open. WIDTH, HEIGHT and THRESH are latched earlier, at the accepted
+start-of-frame beat, while up to three starts wait (CR2).
+
+Queue entry
+~~~~~~~~~~~
+
+The octave-0 detector offers only octave 0 and the octave 1 to 3 detector
+only octaves 1 to 3, so the two keypoints offered in one cycle never use the
+same count. An offered keypoint is limited when its slot's exhausted flag
+for its octave is set.
+
+.. table:: Queue entry in C0
+
+   ====================  ====================================================================
+   offered keypoint      outcome
+   ====================  ====================================================================
+   limited               dropped: ``det_ready`` rises in the same cycle, it takes no ring
+                         slot, write port or turn, and LIMITED of its octave sets
+   not limited           as in B0: it asks for the write port only when its ring has room,
+                         and when both detectors ask they take turns. When taken, it counts
+                         down its slot's count unless the count is 0, and
+                         the step from 1 to 0 sets the exhausted flag. A
+                         limit of 0 loads a count of 0, so it counts nothing
+                         and drops nothing
+   ====================  ====================================================================
+
+At most one keypoint is kept in a cycle, so a count has at most one
+decrement a cycle, and both detectors can be dropped in the same cycle, or
+one dropped and the other kept or refused. A dropped keypoint leaves the
+detector's output queue like a kept one, so the detector's protected point
+moves on. It never enters a ring, so it never becomes the queue's protected
+point and holds no line-buffer rows. The end-of-frame count is the number of
+keypoints dispatched, so it and COUNT count kept keypoints only. Each
+detector offers the keypoints of an octave in raster order, so the kept
+records of an octave are the first LIMIT k of B0's records of that octave
+and frame.
+
+The queue's grants to the detectors (``corner_ready`` in ``sailor_fde``)
+are kept as nets through synthesis. A drop is taken like a kept keypoint, so
+the detectors' logic reads the same net with the same meaning and their
+registers are not changed by the ECO (CR4).
+
+Slot reload
+~~~~~~~~~~~
+
+Slot s is reloaded when frame n + 2 opens, and until then it serves frame
+n. A count taken by a keypoint of frame n after the reload, or by a keypoint
+of frame n + 2 before it, would be wrong. Neither can happen, which follows
+from the released RTL in these steps. The RTL of these steps is unchanged in
+C0, except that a drop is a hand-over like a take.
+
+#. The front end (``pix_in``) opens a frame only when its ``in_flight``
+   register is not 2. ``in_flight`` counts the frames opened less the
+   end-of-frame tokens handed over by the queue (``eof_issued``). The queue
+   hands over only the token of its oldest frame and then advances that
+   frame by one, and both counts start at 0 at a core reset, so tokens are
+   handed over in frame order. When frame n + 2 opens, frames up to n + 1
+   have opened and at most one is in flight, so the token of frame n was
+   handed over at an earlier edge.
+#. The queue (``kp_queue``) offers the token of its oldest frame only when
+   ``frame_complete`` holds and no keypoint offer is pending. That needs
+   every octave to have reported a frame done that no token has used yet
+   (``pending_done``), and every ring that is not empty to hold a loaded
+   head of a newer frame. The rings are first in first out and take frames
+   in order, and a taken keypoint is in its ring's count from the next
+   edge, so no ring then holds a keypoint of the oldest frame. Each octave
+   reports its frames in order, one report a frame. The octave builder
+   sends each octave one frame descriptor when the frame's first word of
+   that octave reaches it, and every frame has such a word in every octave
+   because WIDTH and HEIGHT are at least 32.
+#. In ``fast_lane``, ``frame_done`` of an octave is the register ``done``,
+   loaded with ``retire``. A frame whose octave has no centre to decide (Wk
+   or Hk under 32) retires as soon as it is the octave's oldest, and it has
+   no keypoint, since no pass of it is fetched. Any other frame retires only
+   when ``finishing`` is set and ``finish_count`` is 0. ``finishing`` sets
+   at the decision of the last centre of the frame's last pass.
+   ``finish_count`` is then loaded with the number of the octave's
+   keypoints in the detector's four-entry output queue, counting one that
+   enters and one that leaves in that cycle, and it counts down at each
+   hand-over of a keypoint of that octave (``kp_valid`` and ``kp_ready``).
+   The output queue is first in first out and no centre of the frame is
+   decided after its last one, so the count reaches 0 at the hand-over of
+   the frame's last keypoint of that octave. ``retire`` is formed from the
+   registered count and ``done`` is registered once more, so
+   ``frame_done`` rises at least one edge after that hand-over.
+#. So every keypoint of frame n has been handed to the queue before the
+   token of frame n, and that token before frame n + 2 opens. No keypoint
+   of frame n reaches the queue entry once frame n + 2 has opened, and the
+   reload comes one cycle after the opening.
+#. The front end hands a beat to the packer at most once in eight cycles,
+   and a word is complete only with the second beat of its line, which
+   every line has because WIDTH is at least 32. The first word of frame n + 2 therefore leaves the
+   pixel input at least eight cycles after the opening. A detector learns of
+   the frame only from the descriptor that the octave builder sends with
+   the frame's first word, and a keypoint needs rows of the frame, so no
+   keypoint of frame n + 2 is offered before the reload. None is counted in
+   the cycle of the reload, in which the load would override the count.
+#. Frame n + 1, the other frame in flight, uses the other slot, which the
+   reload does not touch.
+
+After a core reset both slots are cleared with their counts and flags at 0, and
+frames 0 and 1 load slots 0 and 1 before any keypoint of theirs arrives, by
+step 5. No count survives into another frame, however many frames an octave
+goes without a keypoint (CR3).
+
+Scan places
+~~~~~~~~~~~
+
+In B0 the core domain's 24,589 flops fill chains 0 to 30 to 793 (25 chains)
+and 794 (6 chains), so 25 x 7 + 6 x 6 = 211 places are free, and the scan
+ports are frozen. C0's 156 flops are all on ``clk_core`` and are spread over
+the core chains that have room (CR1). At most 7 fit in a chain of 793 and 6
+in a chain of 794, so they take at least 23 of the 31 core chains, and 55
+places stay free. Chain 31 has 112 free places but is on ``clk_fab``, and no
+chain mixes clocks, so it takes none. The ECO restitches the chains that
+take new flops. ``make check-eco-c0`` holds every chain of C0's final layout
+to at most 800 flops of one clock, and ``make scan-shift-c0`` shifts through
+every chain of C0.
+
+ECO and touched instances
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO synthesizes the patched RTL, brings the fan-in cones of the changed
+registers into B0's routed database and removes the logic they replace. It
+places the new cells beside their fan-in, moving existing cells by at most
+2 um, restitches the affected chains, routes incrementally, repairs to B0's
+targets and fills. New flops and gates hang on existing clock nets of their
+unit. Macros, pins and pin order, outline, ports, power grid, link flops and
+the rest of the clock tree are frozen. C0 is held to B0's limits, and its
+own targets are B0's: at most 4% of instances touched, counting every cell
+added, removed, resized, moved or reconnected, existing cells moved by at
+most 2 um, hold-cell area under 7% of cell area, and ``clk_core`` skew and
+insertion delay within 50 and 300 ps.
+
+The cones stop at the kept grant nets. Cones copied through them would
+replace each detector's output queue (2 x 236 registers) and about 336
+queue registers, about 3.3% of instances with their repair cells (CR4).
+
+.. table:: Touched instances of C0, estimate
+
+   ============================  ===========  ==============================================================
+   kind                          instances    basis
+   ============================  ===========  ==============================================================
+   new flops                     156          Structure above
+   new logic cells               about 900    entry rule, slot counts, limit decode and register read, the
+                                              replacement of the removed logic included
+   repair cells                  about 500    0.47 a new synthesized cell, since B0's layout has 1.47 routed
+                                              cells to one synthesized (127,041 to 86,670 in
+                                              signoff-a3b3e59, which B0 keeps)
+   removed cells                 about 400    queue entry and register-read logic that the new cones replace
+   reconnected existing cells    about 500    scan neighbours of the new flops and readers of replaced nets,
+                                              a few hundred
+   total                         about 2,500  1.8% of B0's 137,857 instances (signoff-b0-81ce740)
+   ============================  ===========  ==============================================================
+
+The limit of 4% is 5,514 instances. These figures are an estimate made
+before the ECO ran. The ECO's own count, by kind, is reported by the ECO run
+and checked by ``make check-eco-c0``, and C0's run record gives it.
