@@ -52,8 +52,8 @@ endef
 
 FLOW_SETUP := flow/setup.tcl tools/tools.mk
 
-# A0's stages read every hook but the ECO's, so that a change to B0 leaves A0 as it is.
-A0_HOOKS := $(filter-out tools/hooks/eco_settings.tcl,$(wildcard tools/hooks/*.tcl))
+# A0's stages read every hook but the ECOs', so that a change to B0 or C0 leaves A0 as it is.
+A0_HOOKS := $(filter-out tools/hooks/eco_settings.tcl tools/hooks/eco_c0_settings.tcl,$(wildcard tools/hooks/*.tcl))
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl $(FLOW_SETUP),$(PARAMETERS) $(SYNTH_CLOCK_GATE))
@@ -166,19 +166,31 @@ include tools/scan.mk
 include handoff.mk
 include checks.mk
 include eco.mk
+include eco_c0.mk
+include tools/c0_patch.mk
+include checks_c0.mk
 include tools/equiv.mk
 include tools/mutant_equiv.mk
 
-# sign-off: both revisions from the RTL to the GDS (A0's flow, then the ECO), the project's own
-# checks on both, then the whole sign-off of A0 and of B0, one after the other, each of which
-# records its figures in runs/signoff.csv
+# sign-off: the three revisions from the RTL to the GDS (A0's flow, then B0's ECO on it and C0's on
+# B0), the project's own checks on each, then the whole sign-off of A0, B0 and C0, one after the
+# other, each of which records its figures in runs/signoff.csv
 SIGNOFF_JOBS ?= 4
 B0_CONFIG := signoff/sailor_fde_b0.toml
-OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing activity scan-shift check-eco equiv-b0 handoff-check
+C0_CONFIG := signoff/sailor_fde_c0.toml
+OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing activity scan-shift check-eco equiv-b0 handoff-check \
+	check-eco-c0 scan-shift-c0 equiv-c0 handoff-check-c0
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks release
 own-checks: $(OWN_CHECKS)
 
-signoff: flow eco own-checks
+signoff: flow eco eco-c0 c0-source own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run $(C0_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# the release bars of each revision, where nothing may stay open
+release: flow eco eco-c0 c0-source
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD_DIR)/release/a0
+	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD_DIR)/release/b0
+	$(SIGNOFF) run $(C0_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD_DIR)/release/c0

@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/sailor_fde.toml
 
 .PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff ci-eco \
-	ci-reset-crossing ci-activity
+	ci-reset-crossing ci-activity ci-c0 ci-c0-function
 
 ci: ci-self-test ci-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
 	ci-reset-crossing ci-activity ci-scan ci-handoff ci-eco
@@ -63,3 +63,14 @@ ci-eco: eco check-eco check-eco-fault equiv-b0
 	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures.txt signoff/pending routed
 	tclsh scripts/check_slack.tcl $(ECO_DIR)/figures_shift.txt signoff/pending b0_shift
 	$(SIGNOFF) run signoff/sailor_fde_b0.toml --early $(B0_FINAL_DEF) --out $(CI_DIR)/early_b0
+
+# C0: the patched RTL's bench, coverage and mutants, the patch and the ECO on B0's routed database
+# with their own checks, the scan shift through C0's chains, the proof of C0's final netlist
+# against the patched RTL, its slack in both modes and the early sign-off of its layout
+ci-c0-function: c0-source
+	$(SIGNOFF) run $(C0_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function_c0
+
+ci-c0: ci-c0-function eco-c0 check-eco-c0 check-eco-c0-fault scan-shift-c0 scan-shift-c0-fault equiv-c0
+	tclsh scripts/check_slack.tcl $(C0_ECO_DIR)/figures.txt signoff/pending routed
+	tclsh scripts/check_slack.tcl $(C0_ECO_DIR)/figures_shift.txt signoff/pending b0_shift
+	$(SIGNOFF) run $(C0_CONFIG) --early $(C0_FINAL_DEF) --out $(CI_DIR)/early_c0
