@@ -41,6 +41,10 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                     sign-off     ps                          (10 ps unc.)                   FAIL: 12 address inputs
                                                                                                             unbuffered; ECO touched
                                                                                                             4,118 instances
+   signoff-c0-be83413   be83413     whole C0     22.4 / -       0            1.4 ps        0         0      19,704 um2, 128,349 cells;
+                                    sign-off     ps                          (10 ps unc.)                   SIGNOFF PASS, 29 passed;
+                                                                                                            ECO touched 4,245
+                                                                                                            instances (3.08%)
    trial-c0-arrival-    be83413     C0 ECO       B +10.1, C     0            B +2.8, C     -         0      clock insertion 299.7 to
    be83413                          (flow),      +13.1 ps (A                 +2.2 ps                        303.4 ps; clock slew over
                                     3 trials     not read)                                                  70 ps in B and C; not

@@ -34,16 +34,16 @@ sailor_fde_b0,wire_length_um,1.0844e+06
 sailor_fde_c0,bench_cycles,317766
 sailor_fde_c0,bench_descriptor_interval,80
 sailor_fde_c0,bench_frame_gap,7626
-sailor_fde_c0,cell_area_um2,19700.1
+sailor_fde_c0,cell_area_um2,19704.2
 sailor_fde_c0,core_area_um2,64608.5
 sailor_fde_c0,die_area_um2,66870.1
 sailor_fde_c0,excepted_endpoints,336
 sailor_fde_c0,exceptions,13
-sailor_fde_c0,hold_slack_ns,0.002435
+sailor_fde_c0,hold_slack_ns,0.001368
 sailor_fde_c0,max_delays_ns,0.6944
 sailor_fde_c0,period_ns,0.6944
-sailor_fde_c0,power_mw,248.499
-sailor_fde_c0,setup_slack_ns,0.016588
+sailor_fde_c0,power_mw,248.494
+sailor_fde_c0,setup_slack_ns,0.02241
 sailor_fde_c0,synth_cells,87723
 sailor_fde_c0,timed_endpoints,113980
-sailor_fde_c0,wire_length_um,1.11752e+06
+sailor_fde_c0,wire_length_um,1.11739e+06

@@ -42,7 +42,9 @@ took the trunk nets' wires because the first hookup had hung a new gate on
 them (the arrival step moved it later), and the incremental global route,
 which reroutes the nets around its overflow (an overflow of 19 to 57 in
 these runs), took others. Routing B0's clock nets first in the detailed route
-left the same 171 nets rewired in one trial build, so that was dropped.
+left the same 171 nets rewired in one trial build, and trial C with global
+routing limited to the nets without wires gave the same slack and clock
+figures (303.4 ps) with 151 of B0's clock nets rewired, so neither was kept.
 
 Trials
 ------
