@@ -111,7 +111,7 @@ equiv-c0 equiv-c0-fault`` (21 min, at most 3.1 GB) gave:
 
 Each fault twin failed on exactly its planted faults, as it must, and the scan shift and the
 proof failed on their bad copies. The clock insertion at SS stays open (``signoff/pending`` row
-``clock_insertion_clk_core_ss``): B0's registers below the clock nets that the ECO's routing
+``clock_insertion_clk_core_ss``): B0's registers below the clock nets that the ECO
 rewired arrive later, up to 25.7 ps (``runs/trial-c0-arrival-be83413.rst``). The sign-off's own
 clock checks, which judge skew and latency by its own rules, passed.
 

@@ -37,14 +37,19 @@ it arrives at 300.4 ps as read with the late, derated delays, in C0 at
 320.9 ps. The trunk net ``clknet_6_7_0_clk_core`` keeps its two sinks but
 grows from 8.4 to 13.9 fF, ``clknet_7_10__f_clk_core`` takes one new load and
 grows from 17.5 to 22.7 fF, and the leaf ``clknet_leaf_72_clk_core`` takes one
-and grows from 17.6 to 22.4 fF. In a traced build the ECO's own wire removal
-took the trunk nets' wires because the first hookup had hung a new gate on
-them (the arrival step moved it later), and the incremental global route,
-which reroutes the nets around its overflow (an overflow of 19 to 57 in
-these runs), took others. Routing B0's clock nets first in the detailed route
-left the same 171 nets rewired in one trial build, and trial C with global
-routing limited to the nets without wires gave the same slack and clock
-figures (303.4 ps) with 151 of B0's clock nets rewired, so neither was kept.
+and grows from 17.6 to 22.4 fF.
+
+The rewiring is the ECO's own. Before routing the patch, it removes the wires
+of every net of each cell of B0 whose pins changed, the cell's clock net
+included, though only one of its pins moved to another net, and of the nets
+on which the first hookup hung a new sink; on the layout of commit be83413
+that first hookup had put new gates on the trunk nets above, and the arrival
+step moved them away after their wires were gone. In a trial C build probed
+at each step, 109 of B0's clock nets had no wires after that removal, the
+incremental global route removed none more, and the detailed route rewired
+those 109 and changed 3 more. Routing B0's clock nets first in the detailed
+route, holding them to their routed length, and limiting global routing to
+the nets without wires gave the same figures, as that probe explains.
 
 Trials
 ------
@@ -74,8 +79,8 @@ script of commit be83413); A and B differ from it only in the settings named.
    =====  ==========================================  =========  ======  ==========================
 
 The results spread over 3.7 ps with small changes of choice, which is the
-rerouting's spread, and two trials broke the 70 ps clock slew limit at a new
-gate hung 55 um or more from its net. No trial was taken further than the
+spread of the rewired clock nets, and two trials broke the 70 ps clock slew
+limit at a new gate's clock pin (in trial C, a gate hung 55 um from its net). No trial was taken further than the
 ECO stage and the clock check: no proof, scan flush or sign-off was run on
-them. The step was not adopted; the item stays open. Keeping B0's clock wires
-through the ECO's routing is the next step.
+them. The step was not adopted; the item stays open. Removing the wires of only
+the nets whose pins changed is the next step.
