@@ -46,7 +46,8 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                                                                                             ECO touched 4,245
                                                                                                             instances (3.08%)
    trial-c0-arrival-    be83413     C0 ECO       B +10.1, C     0            B +2.8, C     -         0      clock insertion 299.7 to
-   be83413                          (flow),      +13.1 ps (A                 +2.2 ps                        303.4 ps; clock slew over
-                                    3 trials     not read)                                                  70 ps in B and C; not
-                                                                                                            adopted
+   be83413                          (flow),      +13.1, D                    +2.2, D                        307.5 ps; clock slew over
+                                    5 trials     +2.5, E +7.3                +1.8, E                        70 ps in B, C and E; not
+                                                 ps (A not                   -1.3 ps                        adopted
+                                                 read)
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================

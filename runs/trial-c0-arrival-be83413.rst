@@ -78,9 +78,34 @@ script of commit be83413); A and B differ from it only in the settings named.
           allowed at the net less 0.25 ps an um                          new gate's clock pin
    =====  ==========================================  =========  ======  ==========================
 
-The results spread over 3.7 ps with small changes of choice, which is the
+Two more trials, at 4 threads in place of the flow's 8, removed the wires of
+only the nets whose pins changed (``runs/trial-c0-wires-be83413.diff``,
+written by ``diff -u`` against the script of commit be83413): D with the
+arrival step of commit be83413, E with trial C's.
+
+.. table:: Trial layouts with the narrower wire removal, C0's own clock check
+
+   =====  ===============  =========  ======  =================================================
+   trial  B0 clock nets    insertion  skew    ECO's last report and the latest registers
+          rewired, no pin
+          changed
+   =====  ===============  =========  ======  =================================================
+   D      46 (139 at       307.5 ps   45.9    setup +2.5 ps, hold +1.8 ps, no slew miss
+          be83413)
+   E      31               304.1 ps   41.9    setup +7.3 ps, hold -1.3 ps at one end, clock
+                                              slew 71.7 ps at a new gate; the latest
+                                              registers are the flops of two new gates of the
+                                              keypoint queue that found no net with room
+   =====  ===============  =========  ======  =================================================
+
+With the narrower removal B0's registers are no longer the latest; what
+remains is that some new gates of the keypoint queue find no ungated net
+within 60 um early enough for their flops.
+
+The results of A to C spread over 3.7 ps with small changes of choice, which is the
 spread of the rewired clock nets, and two trials broke the 70 ps clock slew
 limit at a new gate's clock pin (in trial C, a gate hung 55 um from its net). No trial was taken further than the
 ECO stage and the clock check: no proof, scan flush or sign-off was run on
-them. The step was not adopted; the item stays open. Removing the wires of only
-the nets whose pins changed is the next step.
+them. Neither step was adopted; the item stays open. The narrower wire
+removal, with earlier nets or places for the keypoint queue's new gates, is
+the next step.
