@@ -45,6 +45,8 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                     sign-off     ps                          (10 ps unc.)                   SIGNOFF PASS, 29 passed;
                                                                                                             ECO touched 4,245
                                                                                                             instances (3.08%)
+   release-c0-be83413   be83413     C0 release   22.4 / -       0            1.4 ps        0         0      same layout as above;
+                                    bars         ps                                                         SIGNOFF PASS, 30 passed
    trial-c0-arrival-    be83413     C0 ECO       B +10.1, C     0            B +2.8, C     -         0      clock insertion 299.7 to
    be83413                          (flow),      +13.1, D                    +2.2, D                        307.5 ps; clock slew over
                                     5 trials     +2.5, E +7.3                +1.8, E                        70 ps in B, C and E; not

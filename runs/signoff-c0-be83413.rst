@@ -203,5 +203,7 @@ Left out or estimated
 * As for A0 and B0: DRC on a sample of windows, LVS of traced metal with the SRAMs as their LEF
   pins, SRAM paths, power and IR drop as estimates.
 * ``signoff run --release`` needs a run of its own, since the command refuses it together with
-  ``--record``; its verdict on this layout is given in the README where it was run.
+  ``--record``. ``signoff run signoff/sailor_fde_c0.toml -j 8 --release`` on the same build,
+  after this run, took 1 h 35 min (its own process at most 16.7 GB) and ended in SIGNOFF PASS,
+  30 passed (the record check among them, against this run's figures).
 * C0's clock insertion at SS is open (above).
