@@ -175,18 +175,27 @@ include tools/mutant_equiv.mk
 # sign-off: the three revisions from the RTL to the GDS (A0's flow, then B0's ECO on it and C0's on
 # B0), the project's own checks on each, then the whole sign-off of A0, B0 and C0, one after the
 # other, each of which records its figures in runs/signoff.csv
-SIGNOFF_JOBS ?= 4
+# With make -j 2, each revision's own checks run beside the whole run before it.
+SIGNOFF_JOBS ?= 10
 B0_CONFIG := signoff/sailor_fde_b0.toml
 C0_CONFIG := signoff/sailor_fde_c0.toml
-OWN_CHECKS := checks ci-routed equiv reset-x reset-crossing activity scan-shift check-eco equiv-b0 handoff-check \
-	check-eco-c0 scan-shift-c0 equiv-c0 handoff-check-c0
+A0_CHECKS := checks ci-routed equiv reset-x reset-crossing activity scan-shift handoff-check
+B0_CHECKS := check-eco equiv-b0
+C0_CHECKS := check-eco-c0 scan-shift-c0 equiv-c0 handoff-check-c0
+OWN_CHECKS := $(A0_CHECKS) $(B0_CHECKS) $(C0_CHECKS)
 
-.PHONY: signoff own-checks release
+.PHONY: signoff signoff-a0 signoff-b0 signoff-c0 own-checks release
 own-checks: $(OWN_CHECKS)
 
-signoff: flow eco eco-c0 c0-source own-checks
+signoff: signoff-a0 signoff-b0 signoff-c0
+
+signoff-a0: flow $(A0_CHECKS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+
+signoff-b0: eco $(B0_CHECKS) | signoff-a0
 	$(SIGNOFF) run $(B0_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+signoff-c0: eco-c0 c0-source $(C0_CHECKS) | signoff-b0
 	$(SIGNOFF) run $(C0_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # the release bars of each revision, where nothing may stay open
