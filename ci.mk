@@ -8,12 +8,12 @@ CONFIG := signoff/sailor_fde.toml
 .PHONY: ci ci-function ci-flow ci-early ci-slack ci-routed ci-self-test ci-equiv ci-reset ci-scan ci-handoff ci-eco \
 	ci-reset-crossing ci-activity ci-c0 ci-c0-function
 
-ci: ci-self-test ci-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
+ci: ci-self-test ci-function ci-c0-function ci-flow checks checks-fault ci-slack ci-routed ci-early ci-equiv ci-reset \
 	ci-reset-crossing ci-activity ci-scan ci-handoff ci-eco ci-c0
 
 # bench, coverage and mutants on the RTL, and the lock and design checks
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function
 
 ci-flow: report route
 
@@ -68,7 +68,7 @@ ci-eco: eco check-eco check-eco-fault equiv-b0
 # with their own checks, the scan shift through C0's chains, the proof of C0's final netlist
 # against the patched RTL, its slack in both modes and the early sign-off of its layout
 ci-c0-function: c0-source
-	$(SIGNOFF) run $(C0_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function_c0
+	$(SIGNOFF) run $(C0_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/function_c0
 
 ci-c0: ci-c0-function eco-c0 check-eco-c0 check-eco-c0-fault scan-shift-c0 scan-shift-c0-fault equiv-c0 equiv-c0-fault
 	tclsh scripts/check_slack.tcl $(C0_ECO_DIR)/figures.txt signoff/pending routed
