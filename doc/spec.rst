@@ -1317,7 +1317,12 @@ new flop moves to the net within 40 um on which it arrives nearest the mean
 clock arrival of its unit's registers in B0, and a new gate to the net
 within 60 um on which its latest flop arrives nearest 8 ps after that mean
 and not after 292 ps, with at most two new loads on a net whose sinks see
-under 60 ps of slew. Each new flop and gate takes its scan enable from the
+under 60 ps of slew. The repair's routing can still make a new gate late, so
+on each extraction after the repair, a new gate whose latest flop arrives
+after 298 ps moves to the ungated net within 10 um on which that flop
+arrives nearest 290 ps, between 260 and 296 ps, on a net whose sinks see at
+most 60 ps of slew and under which every register stays within 298 ps with
+1 ps added for the new branch. Each new flop and gate takes its scan enable from the
 nearest scan enable net that is not frozen, one new load a net, and no
 link flop stands before or after a new flop in a chain.
 Macros, pins and pin order, outline, ports, power grid, link flops and

@@ -1038,30 +1038,141 @@ global_route -end_incremental
 detailed_route {*}$route_options -output_drc $stage_dir/eco_drc.rpt {*}$detail_route_options
 step_done repair $start
 
-# slew on the routed patch
+# slew and late clock gates on the routed patch
 # The detailed route lengthens some of the patch's new nets past the global route's estimate, so
 # slew is repaired again on each extraction, and only the nets that this changes are routed, until
-# the extraction shows no pin over its limit, three rounds at most.
+# the extraction shows no pin over its limit and no late new clock gate, three rounds at most.
 proc limit_misses {} {
     unset_case_analysis [get_ports scan_en]
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set_case_analysis 0 [get_ports scan_en]
     return $count
 }
+# The repair and its routing lengthen some new clock gates' nets, and the flops of one gate arrived
+# up to 301.5 ps at SS on B0's ungated net that the arrival step gave it. A new gate whose latest
+# flop arrives after 298 ps moves to the ungated net within 10 um of it on which that flop would
+# arrive nearest 290 ps, between 260 and 296 ps, with the gate's own delay and net as extracted and
+# 1 ps for the new branch. The net's sinks must see at most 60 ps of slew, and every register below
+# it must stay within 298 ps with that 1 ps added. No register of B0 moves to another net.
+proc late_gates {} {
+    global new_gates
+    set late {}
+    foreach gate $new_gates {
+        set here [rise_arrival [get_pins [pin_name [$gate findITerm CLK]]]]
+        set sinks [lmap it [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+        set latest [mean_arrival $sinks max]
+        if {$here eq "" || $latest eq ""} {
+            error "eco: no clock arrival at the new clock gate [$gate getName] or its flops"
+        }
+        if {$latest > 298.0} {
+            lappend late [list $gate $here $latest]
+        }
+    }
+    return $late
+}
+
+# the latest register clocked through a net, past buffers and clock gates
+proc latest_below {net} {
+    set latest 0.0
+    foreach it [$net getITerms] {
+        if {![$it isInputSignal]} {
+            continue
+        }
+        set inst [$it getInst]
+        if {[regexp {^(BUF|INV|CLKBUF|HB|ICG)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set latest [expr {max($latest, [latest_below [$out getNet]])}]
+                }
+            }
+        } else {
+            set time [rise_arrival [get_pins [pin_name $it]]]
+            if {$time ne ""} {
+                set latest [expr {max($latest, $time)}]
+            }
+        }
+    }
+    return $latest
+}
+
+proc move_late_gate {gate here latest} {
+    global dbu
+    set offset [expr {$latest - $here}]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_error 1e9
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $old_net || ![ungated_core_net $net]} {
+            continue
+        }
+        set near 0
+        set sinks {}
+        foreach it [$net getITerms] {
+            lassign [[$it getInst] getLocation] pin_x pin_y
+            if {abs($pin_x - $x) + abs($pin_y - $y) <= 10 * $dbu} {
+                set near 1
+            }
+            if {[$it isInputSignal]} {
+                lappend sinks $it
+            }
+        }
+        if {!$near || ![llength $sinks] || [latest_below $net] + 1.0 > 298.0} {
+            continue
+        }
+        set slew_ok 1
+        foreach it $sinks {
+            if {[get_property [get_pins [pin_name $it]] slew_max] > 60.0} {
+                set slew_ok 0
+            }
+        }
+        set arrival [expr {[mean_arrival $sinks max] + 1.0 + $offset}]
+        if {!$slew_ok || $arrival > 296.0 || $arrival < 260.0} {
+            continue
+        }
+        if {abs($arrival - 290.0) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - 290.0)}]
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco:   %s: latest flop at %.1f ps, no net within 10 um to take it" [$gate getName] $latest]
+        return
+    }
+    foreach object [list $gate $old_net $best] {
+        $object setDoNotTouch 0
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach object [list $gate $old_net $best] {
+        $object setDoNotTouch 1
+    }
+    puts [format "eco:   %s: latest flop at %.1f ps on %s, %.1f ps on %s" [$gate getName] $latest [$old_net getName] \
+        $best_arrival [$best getName]]
+}
+
 set start [clock seconds]
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics {*}$extract_options
     write_spef $stage_dir/repaired.spef
     read_spef $stage_dir/repaired.spef
     set over [limit_misses]
-    puts "eco: slew round $round, $over pins over their slew or capacitance limit"
-    if {$over == 0} {
+    set late [late_gates]
+    puts "eco: slew round $round, $over pins over their slew or capacitance limit, [llength $late] new clock gates late"
+    if {$over == 0 && ![llength $late]} {
         break
     }
     set before_slew_round [cell_places]
     set nets_before_slew_round [cell_nets]
     global_route -start_incremental
-    repair_limits $repair_design_options
+    if {$over > 0} {
+        repair_limits $repair_design_options
+    }
+    foreach entry $late {
+        move_late_gate {*}$entry
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
