@@ -52,4 +52,11 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                     5 trials     +2.5, E +7.3                +1.8, E                        70 ps in B, C and E; not
                                                  ps (A not                   -1.3 ps                        adopted
                                                  read)
+   clock-c0-late-gate   f781907     C0 ECO       +11.6 / - ps   0            +2.1 ps       -         0      layout a195d625...; clock
+                                    (flow)       (ECO's view)                (ECO's view)                   insertion 299.7 ps, skew
+                                                                                                            38.9 ps; own checks pass;
+                                                                                                            no whole run yet
+   make-signoff-5d54a79 5d54a79     A0, B0, C0   19.7 / 19.7 /  0            9.1 / 4.1 /   0         0      one piece, 5 h 02 min (18,118 s);
+                                    whole        22.4 ps                  1.4 ps                    SIGNOFF PASS x3
+                                    sign-offs                                                               layouts of 1.0 and be83413
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
