@@ -293,8 +293,8 @@ what a dropped keypoint does at the ports are in the interface description
 delay, slacks, power and static drop are C0's own, because new cells and
 flops sit on the existing clock nets, and the figures of C0's layout are
 given in C0's run record. On the layout that the whole sign-off judged
-(signoff-c0-be83413, SIGNOFF PASS), setup at SS is +22.4 ps and hold at FF
-+1.4 ps, both with B0's uncertainties, and the clk_core registers' insertion
-delay at SS runs from 260.5 to 301.5 ps (41.0 ps of skew), over the
-specification's 300 ps, which is open. A chip-level timing budget should
-take C0's latency from its own timing models rather than from B0's.
+(signoff-c0-0383faa, SIGNOFF PASS), setup at SS is +22.4 ps and hold at FF
++1.3 ps, both with B0's uncertainties, and the clk_core registers' insertion
+delay at SS runs from 260.8 to 299.7 ps (38.9 ps of skew), inside the
+specification's 300 ps by 0.3 ps. A chip-level timing budget should take
+C0's latency from its own timing models rather than from B0's.

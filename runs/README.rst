@@ -55,8 +55,18 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
    clock-c0-late-gate   f781907     C0 ECO       +11.6 / - ps   0            +2.1 ps       -         0      layout a195d625...; clock
                                     (flow)       (ECO's view)                (ECO's view)                   insertion 299.7 ps, skew
                                                                                                             38.9 ps; own checks pass;
-                                                                                                            no whole run yet
-   make-signoff-5d54a79 5d54a79     A0, B0, C0   19.7 / 19.7 /  0            9.1 / 4.1 /   0         0      one piece, 5 h 02 min (18,118 s);
-                                    whole        22.4 ps                  1.4 ps                    SIGNOFF PASS x3
-                                    sign-offs                                                               layouts of 1.0 and be83413
+                                                                                                            signed off in
+                                                                                                            signoff-c0-0383faa
+   make-signoff-        5d54a79     A0, B0, C0   19.7 / 19.7 /  0            9.1 / 4.1 /   0         0      one piece, 5 h 02 min
+   5d54a79                          whole        22.4 ps                     1.4 ps                         (18,118 s); SIGNOFF PASS
+                                    sign-offs                                                               x3; layouts of 1.0 and
+                                                                                                            be83413
+   signoff-c0-0383faa   0383faa     whole C0     22.4 / -       0            1.3 ps        0         0      19,704 um2, 128,349 cells;
+                                    sign-off     ps                          (10 ps unc.)                   SIGNOFF PASS, 29 passed;
+                                                                                                            late-gate layout a195d625...,
+                                                                                                            insertion 299.7 ps (own)
+   release-c0-0383faa   0383faa     C0 release   22.4 / -       0            1.3 ps        0         0      same layout as above;
+                                    bars         ps                                                         SIGNOFF PASS, 30 passed
+   ci-0a0b385           0a0b385     CI, fresh    -              -            -             -         -      same three layouts; pass
+                                    clone                                                                   in 2,532 s alone, make -j 4
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================

@@ -80,4 +80,5 @@ The project's checks of C0 pass on this layout (``make check-eco-c0``,
 check of the routed figures in both modes). The sign-off command has not yet
 judged it: the whole runs of C0 (``signoff-c0-be83413``) and its
 ``--release`` run are of the layout of be83413. The margin under 300 ps is
-0.3 ps, and it is set by a register of B0.
+0.3 ps, and it is set by a register of B0. The whole run of ``runs/signoff-c0-0383faa.rst``
+later judged this layout: SIGNOFF PASS.

@@ -39,11 +39,11 @@ sailor_fde_c0,core_area_um2,64608.5
 sailor_fde_c0,die_area_um2,66870.1
 sailor_fde_c0,excepted_endpoints,336
 sailor_fde_c0,exceptions,13
-sailor_fde_c0,hold_slack_ns,0.001368
+sailor_fde_c0,hold_slack_ns,0.001315
 sailor_fde_c0,max_delays_ns,0.6944
 sailor_fde_c0,period_ns,0.6944
-sailor_fde_c0,power_mw,248.494
-sailor_fde_c0,setup_slack_ns,0.02241
+sailor_fde_c0,power_mw,248.49
+sailor_fde_c0,setup_slack_ns,0.022357
 sailor_fde_c0,synth_cells,87723
 sailor_fde_c0,timed_endpoints,113980
-sailor_fde_c0,wire_length_um,1.11739e+06
+sailor_fde_c0,wire_length_um,1.11741e+06
