@@ -67,6 +67,8 @@ sign-off rows give the worst setup slack over both clocks, in the core column.
                                                                                                             insertion 299.7 ps (own)
    release-c0-0383faa   0383faa     C0 release   22.4 / -       0            1.3 ps        0         0      same layout as above;
                                     bars         ps                                                         SIGNOFF PASS, 30 passed
+   release-a0-0383faa   0383faa     A0 release   19.7 / -       0            9.1 ps        0         0      release 1.0's A0 layout;
+                                    bars         ps                                                         SIGNOFF PASS, 29 passed
    ci-0a0b385           0a0b385     CI, fresh    -              -            -             -         -      same three layouts; pass
                                     clone                                                                   in 2,532 s alone, make -j 4
    ===================  ==========  ===========  =============  ===========  ============  ========  =====  ===========================
